@@ -6,7 +6,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include flow/backend.mk
 
-.PHONY: test proof cases check-cases ci early signoff clean scan-shift x-after-reset picture
+.PHONY: test proof cases check-cases ci early signoff clean scan-shift x-after-reset picture check-liberty
 
 # MODEL AND CASES
 proof:
@@ -47,18 +47,23 @@ ci: test proof check-cases x-after-reset check-flow check-floorplan scan-shift e
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) --early $< --out build/signoff/early
 
+# LIBERTY MODELS
+check-liberty: $(FLOW_DIR)/6_final.odb $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/sittang_demap_$(corner).lib) $(FLOW_VARS)
+	STAGE_INPUT=$< CHECK_VIEWS=$(FLOW_VIEWS) CHECK_CORNERS="$(FLOW_CORNERS)" openroad -no_init -exit scripts/check_liberty.tcl
+
 # SIGN-OFF
 # The whole flow to GDS and the views, the command's every check, then the project's own checks
 # of what the command does not measure. Each step runs even if an earlier one fails, and the
-# target fails if any did.
+# target fails if any did. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 signoff: $(FLOW_DIR)/6_final.gds views
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/6_final.odb || status=1; \
 	$(PYTHON) scripts/x_after_reset.py || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) check-pins || status=1; \
+	$(MAKE) check-liberty || status=1; \
 	exit $$status
 
 clean:

@@ -19,6 +19,9 @@ results repeat.
    * - ``5_route``
      - ``flow/route.tcl``
      - ``5_global_route.odb``, ``5_route.odb``
+   * - ``5_eco``
+     - ``flow/extract.tcl``, ``flow/eco.tcl``
+     - ``5_eco.odb``
    * - ``6_final``
      - ``flow/finish.tcl``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``
@@ -48,7 +51,8 @@ the register tree so that the gated registers arrive with the others.
 
 The nets of the trunk carry a non-default rule ``CLOCK_TRUNK`` with twice the width and twice
 the spacing on every routing layer. A net belongs to the trunk when it feeds only buffers and
-reaches at least 64 registers, which selects the H-tree above the last two levels (64 nets).
+reaches at least 64 registers, which selects the H-tree above the last two levels (about 70
+nets). An SRAM tap on such a net does not take it out of the trunk.
 
 Settings, in ``flow/backend.mk``:
 
@@ -82,10 +86,12 @@ early SRAM clock adds to the read margin and takes the same amount off the hold 
 need, so it replaces most of the delay cells that hold repair would put in front of them.
 
 The tree builder would balance the SRAM clock pins with the registers, so the pins are taken
-off the clock net before the tree is built. Afterwards each SRAM goes on the net of the free
-tree (never behind a clock gate) whose arrival is nearest to the mean arrival of its read
-registers less 0.5 ns. Distance counts 0.1 ns for every 200 um, so the tap stays local. An
-SRAM that still ends up more than 0.6 ns ahead gets buffers in front of its pin.
+off the clock net before the tree is built. Afterwards each SRAM goes on a net of the free tree
+(never behind a clock gate), the latest one that still arrives ahead of the mean arrival of its
+read registers less 0.5 ns. Distance counts 0.1 ns for every 200 um, so the tap stays local. An
+SRAM that ends up more than 0.6 ns ahead gets up to three buffers, placed at its clock pin. The
+trunk rule is set before the taps are chosen, because its wider wires speed up the nets near
+the root by about 0.2 ns.
 
 Repair after the tree
 ~~~~~~~~~~~~~~~~~~~~~
@@ -128,9 +134,10 @@ The platform's layer parasitics put Metal5 at 0.086 fF/um, while the kit's extra
 0.18 fF/um on this block. Long nets go mostly to Metal5, so nets that detour around an SRAM
 passed at global route and then failed by up to 1.35 ns once extracted, with slews above 4 ns
 on weak gates. The route stage therefore sets its own layer values, a fit of extracted
-resistance and capacitance against routed length on each layer. Repair on the global routes
-also keeps a 20% margin on slew and capacitance, because the SRAM inputs allow only 0.6 ns of
-slew.
+resistance and capacitance against routed length on each layer. The capacitance is then
+raised by 12% for the slow corner and lowered by 12% for the fast one, as sign-off extracts.
+Repair on the global routes also keeps a 20% margin on slew and capacitance, because the SRAM
+inputs allow only 0.595 ns of slew.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +176,43 @@ The route stage runs in this order:
 
 The globally routed database is kept as ``5_global_route.odb``, so that a run stopped at the gate
 can be inspected.
+
+ECO
+---
+
+The last misses are repaired on the routed block, judged as sign-off judges it. A first session
+(``flow/extract.tcl``) extracts the routed database with the kit's nominal rules and writes a
+SPEF for each corner, with the capacitance scaled as in the views. It never writes the database,
+because extraction rewrites the wires in memory. The ECO session (``flow/eco.tcl``) reads the
+routed database with those SPEF files, propagated clocks and the functional constraints, and
+counts setup misses at the slow corner, hold misses at both corners, and slew and capacitance
+misses against Liberty and the SDC.
+
+The flow constraints are not used here. They leave ``test_mode`` free, which opens paths that no
+sign-off mode has, and on run route-4 one of them (the point-table write register into the lane
+inputs) read -0.350 ns while the functional mode had +0.123 ns. Shift mode runs at 40 ns, and its
+hold paths were repaired with the flow constraints in the route stage.
+
+When nothing misses, the routed database passes to ``5_eco.odb`` unchanged. Otherwise the stage
+runs, inside an incremental global route:
+
+#. up to three rounds in which the driver of each slew or capacitance miss goes up one drive
+   strength of its own function,
+#. ``repair_timing`` for setup with sizing and pin swaps only, then for hold, each with a
+   0.03 ns margin,
+#. detailed placement of the new and resized cells,
+#. removal of the wires of every net that gained or lost a pin or whose cells moved or changed
+   size, then the end of the incremental global route,
+#. detailed routing and up to three rounds of antenna repair, as in the route stage.
+
+Sizing keeps every net and its extracted wire. A new buffer, by contrast, gets a net with no
+parasitics in this session, so the resizer would time it from wire-load models. A first version
+of the stage ran ``repair_design`` and fixed fanout as well. Its buffers looked free, and the
+re-extracted block then missed setup by 0.42 ns in the functional mode (run route-4, first ECO).
+Hold buffers are still added, because they stand beside their loads on short nets.
+
+The repaired database is extracted again in the same session, and the log gives the slack and
+the misses that remain.
 
 Finish
 ------
@@ -211,6 +255,90 @@ The kit's extraction rules are nominal only. The SPEF of the slow corner has its
 scaled up by 12% and that of the fast corner down by 12%, which is the spread of the kit's
 other rule sets and matches what sign-off extracts.
 
+Model accuracy
+~~~~~~~~~~~~~~
+
+The specification asks for models within 3% or 50 ps, whichever is larger, of the routed
+block's extracted timing. ``make check-liberty`` runs ``scripts/check_liberty.tcl``, which times
+every corner twice under the functional constraints, each time in a session with only that
+corner loaded. The flat session reads ``6_final.odb`` with the corner's SPEF. The model session
+reads the corner's Liberty file alone, instantiated in a wrapper netlist with the same ports,
+which the script writes to ``build/liberty_check``. Both sessions leave out the driving cells
+and propagate the clock, as the views are written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, for each corner
+     - D
+   * - Worst setup and hold slack of the paths from each input bit
+     - delay from the port to the capturing pin, plus the clock latency of that pin
+   * - Worst setup and hold slack of the paths to each output bit
+     - data arrival at the port, counted from the clock edge at ``clk``
+   * - Minimum and maximum clock latency at ``clk``, rise and fall
+     - the flat figure
+
+Every model figure must lie within max(50 ps, 3% of D) of the flat figure, with D taken from the
+flat worst path. Two adjustments keep the comparison to the block itself:
+
+* The port budgets count from the register nearest the mean clock arrival in the flat session,
+  but from the model's own clock pin in the model session. The model's slack is therefore taken
+  at the flat session's input arrival or output required time.
+* Clock reconvergence pessimism removal is off in both sessions. The common clock path that it
+  credits to a port path lies outside the block once the model sits in the chip.
+
+The clock figures are compared without derate, because ``write_timing_model`` writes the clock
+tree paths without it. The model has no minimum pulse width arcs, and its setup and hold values
+are single numbers that ignore the slew at the input, so neither is compared. Its
+clock-to-output arcs are written from the late arrivals only, which makes hold at the outputs
+read slightly optimistic. A port found in one view only, a port whose
+direction differs, or a check timed in one view only fails the corner. Checks that neither view
+times (the case-analysis ports ``scan_en`` and ``test_mode`` and unused inputs) are listed and
+pass. The supply pins are not timed, since the model declares them as signal inputs.
+
+Note that ``write_timing_model`` takes the derates out while it builds the arcs. At the chip the
+5% derate comes back on the clock-to-output arcs, which are cell delays there, but not on the
+setup and hold values, which are checks. Left as written, the input slacks of the model read
+optimistic by about 5% of D, more than the 3% allowed. ``flow/views.tcl`` therefore times every
+input again after writing the model, in the same session, once with the derates of the
+functional constraints and once without, and then sets the derates back. For each input bit,
+check and data edge it takes the worst margin inside the block, which is the setup slack plus the
+port arrival or the hold slack minus it. The difference between the two margins is added to every
+value of the pin's ``rise_constraint`` or ``fall_constraint`` table. Recovery and removal paths
+count as setup and hold, as the model writes them. The session fails, and make deletes the view,
+when a timed input has no such table or a value in one cannot be read. Some limits remain:
+
+* The input values hold the 5% derate of the functional constraints. A chip that sets another
+  derate changes only the clock-to-output arcs, so the views must be written again for it.
+* Each value is the derated worst margin of its pin and data edge at zero input slew, as the
+  model values themselves are.
+* Every corner's session times the inputs twice more, which took about 35 s per corner on the
+  clock-tree database.
+
+We have run the check on the clock-tree database with estimated parasitics in place of the SPEF,
+for views written with and without the patch. The routed block with extracted parasitics has not
+been checked with the patch yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input differences, unpatched
+     - Input differences, patched
+     - Worst difference left, patched (limit)
+   * - slow
+     - 100 to 180 ps
+     - below 1 ps
+     - 59 ps at ``scan_out[7]`` setup (115 ps)
+   * - typ
+     - 66 to 151 ps
+     - below 1 ps
+     - 39 ps at ``scan_out[7]`` setup (78 ps)
+   * - fast
+     - 47 to 105 ps
+     - below 1 ps
+     - 25 ps at ``scan_out[7]`` setup (56 ps)
+
 Checks
 ------
 
@@ -227,3 +355,79 @@ the slow corner only. It fails when
 missing or on the wrong edge, when a group of pins does not stand on its edge as one run in the
 listed order, or when a ``status_in`` or ``scan_in`` pin on the north edge is not at exactly the
 x of its ``status_out`` or ``scan_out`` partner on the south edge.
+
+Results
+-------
+
+These figures come from run route-4 (8 threads), the first on the fixed outline. Slack is in ns.
+Setup is the worst slack at the slow corner, and hold is given for both corners. The stage
+figures use the parasitics named in the first column. The sign-off figures are in
+``runs/route4_eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage and parasitics
+     - Run time
+     - Setup WNS
+     - Setup TNS
+     - Hold slow
+     - Hold fast
+   * - ``4_cts``, placement estimate, flow constraints
+     - 91 s
+     - +0.038
+     - 0
+     - +0.109
+     - +0.050
+   * - ``5_route`` at global route, before repair
+     -
+     - -5.359
+     - -278.6
+     - -0.121
+     - -0.098
+   * - ``5_route`` at global route, after repair
+     -
+     - +0.018
+     - 0
+     - +0.153
+     - +0.051
+   * - ``5_route`` routed, extracted (nominal), flow constraints
+     - 3,172 s
+     - +0.204
+     - 0
+     - +0.146
+     - +0.003
+   * - ``5_eco`` before repair, extracted per corner, functional mode
+     - 27 s (extraction)
+     - +0.123
+     - 0
+     - +0.181
+     - +0.012
+   * - ``5_eco`` after repair, extracted per corner, functional mode
+     - 1,302 s
+     - +0.136
+     - 0
+     - +0.181
+     - +0.053
+
+Global routing ended with no overflow. Repair on the global routes added 120 buffers for slew
+and capacitance, 3 for setup and 25 for hold, and resized 83 cells. Detailed routing went from
+10,869 violations to none, and the antenna rounds added 55, 6, 56 and 4 diodes and left none.
+
+The ECO found one slew miss (``u_point_table.u_bank3.u_sram/A_DIN[56]`` at 0.60 ns against the
+macro's 0.595 ns) and no setup or hold miss. It raised the driver ``place13368`` from
+``sg13g2_buf_2`` to ``sg13g2_buf_4``, added 4 hold buffers with the 0.03 ns margin, and rerouted
+29 nets. One antenna round added a diode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock figure, slow corner
+     - After the tree
+   * - Register insertion delay (late)
+     - 1.902 to 2.186 ns, mean 2.077 ns
+   * - SRAM clock ahead of its read registers
+     - 0.47 to 0.55 ns
+
+The routed and extracted clock figures are those of ``make check-clock`` and of sign-off, in
+``runs/route4_eco.rst``.

@@ -25,6 +25,11 @@ export ROUTE_CAP_MARGIN = 20
 export ROUTE_SLACK_FLOOR = -0.3
 export ROUTE_ITERATIONS = 40
 
+# ECO
+# The stage repairs only what the extracted routed block misses, with these margins.
+export ECO_SETUP_MARGIN = 0.03
+export ECO_HOLD_MARGIN = 0.03
+
 # FINISH
 export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
@@ -32,10 +37,11 @@ export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 CLOCK_INSERTION_LIMIT = 2.7
 PORT_SKEW_LIMIT = 0.5
 
-.PHONY: 4_cts 5_route 6_final gds views check-clock check-pins
+.PHONY: 4_cts 5_route 5_eco 6_final gds views check-clock check-pins
 
 4_cts: $(FLOW_DIR)/4_cts.odb
 5_route: $(FLOW_DIR)/5_route.odb
+5_eco: $(FLOW_DIR)/5_eco.odb
 6_final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 views: $(FLOW_VIEWS)/sittang_demap.lef $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/sittang_demap_$(corner).lib)
@@ -52,9 +58,17 @@ $(FLOW_DIR)/5_route.odb: $(call stamps,$(FLOW_DIR)/4_cts.odb flow/load.tcl flow/
 	  STAGE_REPORTS=$(FLOW_LOGS) TIMING_LABEL=route $(STAGE) flow/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/5_route.log; rm -f $@; exit 1; }
 
+# ECO ON THE ROUTED BLOCK
+$(FLOW_DIR)/5_eco.odb: $(call stamps,$(FLOW_DIR)/5_route.odb flow/load.tcl flow/extract.tcl flow/eco.tcl flow/timing_summary.tcl flow/backend.mk $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
+	STAGE_INPUT=$(FLOW_DIR)/5_route.odb SPEF_PREFIX=$(FLOW_LOGS)/5_eco $(STAGE) flow/extract.tcl > $(FLOW_LOGS)/5_eco_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/5_eco_extract.log; exit 1; }
+	STAGE_INPUT=$(FLOW_DIR)/5_route.odb STAGE_OUTPUT=$@ STAGE_REPORTS=$(FLOW_LOGS) SPEF_PREFIX=$(FLOW_LOGS)/5_eco TIMING_LABEL=eco \
+	  $(STAGE) flow/eco.tcl > $(FLOW_LOGS)/5_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/5_eco.log; rm -f $@; exit 1; }
+
 # FILL, DATABASE, DEF AND NETLIST
-$(FLOW_DIR)/6_final.odb: $(call stamps,$(FLOW_DIR)/5_route.odb flow/load.tcl flow/finish.tcl flow/timing_summary.tcl flow/backend.mk $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
-	STAGE_INPUT=$(FLOW_DIR)/5_route.odb STAGE_OUTPUT=$@ TIMING_LABEL=final $(STAGE) flow/finish.tcl > $(FLOW_LOGS)/6_final.log 2>&1 \
+$(FLOW_DIR)/6_final.odb: $(call stamps,$(FLOW_DIR)/5_eco.odb flow/load.tcl flow/finish.tcl flow/timing_summary.tcl flow/backend.mk $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
+	STAGE_INPUT=$(FLOW_DIR)/5_eco.odb STAGE_OUTPUT=$@ TIMING_LABEL=final $(STAGE) flow/finish.tcl > $(FLOW_LOGS)/6_final.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/6_final.log; rm -f $@; exit 1; }
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
@@ -69,9 +83,9 @@ $(KLAYOUT_TECH): $(call stamps,flow/backend.mk)
 
 # Streaming from elsewhere loses the vias with only a warning, and an SRAM without its GDS stays empty,
 # so every warning fails the step. Only the SRAMs' own empty placeholder cells are expected.
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(KLAYOUT_TECH) | $(FLOW_LOGS)
+$(FLOW_DIR)/6_final.gds: $(call stamps,$(FLOW_DIR)/6_final.def) $(KLAYOUT_TECH) | $(FLOW_LOGS)
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	klayout -zz -rd design_name=sittang_demap -rd in_def=$< -rd seal_file="" -rd out_file=$@ \
+	klayout -zz -rd design_name=sittang_demap -rd in_def=$(FLOW_DIR)/6_final.def -rd seal_file="" -rd out_file=$@ \
 	  -rd in_files="$(PLATFORM_HOME)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAM_NAMES),$(SRAM_HOME)/gds/$(sram).gds)" \
 	  -rd tech_file=$(KLAYOUT_TECH) -rd layer_map=$(PLATFORM_HOME)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1 \
@@ -82,10 +96,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(KLAYOUT_TECH) | $(FLOW_LOGS)
 # Each corner's Liberty comes from a session that has only that corner loaded.
 $(FLOW_VIEWS)/sittang_demap.lef: $(FLOW_VIEWS)/sittang_demap_slow.lib
 
-$(FLOW_VIEWS)/sittang_demap_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(FLOW_MODES_SDC) $(FLOW_VARS) | $(FLOW_LOGS)
+$(FLOW_VIEWS)/sittang_demap_%.lib: $(call stamps,$(FLOW_DIR)/6_final.odb flow/views.tcl $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
 	mkdir -p $(FLOW_VIEWS)/constraints
 	cp constraints/*.sdc $(FLOW_VIEWS)/constraints/
-	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_DIR=$(FLOW_VIEWS) $(if $(filter slow,$*),VIEW_LEF=$(FLOW_VIEWS)/sittang_demap.lef) \
+	STAGE_INPUT=$(FLOW_DIR)/6_final.odb VIEW_CORNER=$* VIEW_DIR=$(FLOW_VIEWS) $(if $(filter slow,$*),VIEW_LEF=$(FLOW_VIEWS)/sittang_demap.lef) \
 	  $(STAGE) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/views_$*.log; rm -f $@; exit 1; }
 

@@ -48,6 +48,12 @@ insert_buffer -net [$clock_net getName] -buffer_cell $::env(TREE_ROOT_BUFFER) -b
 detailed_placement
 estimate_parasitics -placement
 
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean register arrival, which exists only now. The SRAM taps
+# below are chosen from the arrivals that these constraints give.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
 # TREE NETS
 # A net of the tree is any net that the clock reaches from its pin through buffers alone. The
 # gated branches behind the clock gates are left out, because an SRAM must see the free clock.
@@ -61,65 +67,10 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
   }
 }
 
-# SRAM CLOCK TAPS
-# Each SRAM goes on the tree net whose arrival is nearest to its read registers' mean arrival less
-# the lead, with distance as a tie-breaker so that the tap stays local.
-set lead $::env(SRAM_CLOCK_LEAD)
-foreach sram_clock $sram_clocks {
-  set sram [$sram_clock getInst]
-  set arrivals {}
-  foreach output [$sram getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    foreach load [[$output getNet] getITerms] {
-      if {[[$load getMTerm] getName] ne "D"} continue
-      lappend arrivals [get_property [get_pins [[$load getInst] getName]/CLK] arrival_max_rise]
-    }
-  }
-  set capture [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$capture - $lead}]
-  lassign [$sram_clock getAvgXY] found x y
-
-  set best ""
-  foreach net [lrange $tree_nets 1 end] {
-    if {[llength [$net getITerms]] > 8} continue
-    set driver [$net getFirstOutput]
-    set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
-    set distance 1e9
-    foreach pin [$net getITerms] {
-      lassign [$pin getAvgXY] found pin_x pin_y
-      set distance [expr {min($distance, (abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu))}]
-    }
-    set cost [expr {abs($arrival - $target) + $distance * $::env(SRAM_TAP_NS_PER_UM)}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $distance]
-    }
-  }
-  lassign $best cost net distance
-  $sram_clock connect $net
-  dict set captures [$sram getName] $capture
-  puts [format "%s: read registers at %.3f ns, tapped on %s %.0f um away" \
-    [$sram getName] $capture [$net getName] $distance]
-}
-estimate_parasitics -placement
-
-# A tap that leaves an SRAM much more than the lead ahead gets buffers in front of its pin, one at
-# a time, until it is within 0.1 ns of the lead.
-foreach sram_clock $sram_clocks {
-  set sram [[$sram_clock getInst] getName]
-  set pin [get_pins $sram/[[$sram_clock getMTerm] getName]]
-  lassign [$sram_clock getAvgXY] found x y
-  for {set added 0} {$added < 3} {incr added} {
-    if {[dict get $captures $sram] - [get_property $pin arrival_max_rise] <= $lead + 0.1} break
-    insert_buffer -buffer_cell $::env(TREE_ROOT_BUFFER) -load_pins $pin \
-      -buffer_name clkbuf_sram_$added -net_name clknet_sram_$added \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    estimate_parasitics -placement
-  }
-}
-
 # TRUNK RULE
 # Nets that feed only tree buffers (and SRAM taps) and reach many registers form the trunk. They
 # get double width and spacing, which keeps their delay steady and their neighbours' coupling low.
+# The rule goes on before the SRAM taps, because it speeds up the long nets near the root.
 set widths {}
 set spacings {}
 foreach layer [$tech getLayers] {
@@ -152,11 +103,66 @@ foreach net [lreverse $tree_nets] {
   }
 }
 puts "$trunk_nets trunk nets with the rule CLOCK_TRUNK"
+estimate_parasitics -placement
 
-# CONSTRAINTS AFTER THE TREE
-# The port budgets count from the mean register arrival, which exists only now.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# SRAM CLOCK TAPS
+# Each SRAM goes on the latest tree net that still arrives ahead of its read registers' mean
+# arrival less the lead, with distance as a tie-breaker so that the tap stays local. Buffers
+# below can only delay a tap, so no tap may arrive after that time.
+set lead $::env(SRAM_CLOCK_LEAD)
+foreach sram_clock $sram_clocks {
+  set sram [$sram_clock getInst]
+  set read_clocks {}
+  foreach output [$sram getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} { lappend read_clocks [[$load getInst] getName]/CLK }
+    }
+  }
+  dict set read_registers [$sram getName] $read_clocks
+  set arrivals [lmap pin $read_clocks {get_property [get_pins $pin] arrival_max_rise}]
+  set capture [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$capture - $lead}]
+  lassign [$sram_clock getAvgXY] found x y
+
+  set best ""
+  foreach net [lrange $tree_nets 1 end] {
+    if {[llength [$net getITerms]] > 8} continue
+    set driver [$net getFirstOutput]
+    set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
+    set distance 1e9
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set distance [expr {min($distance, (abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu))}]
+    }
+    if {$arrival > $target} continue
+    set cost [expr {$target - $arrival + $distance * $::env(SRAM_TAP_NS_PER_UM)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $distance]
+    }
+  }
+  lassign $best cost net distance
+  $sram_clock connect $net
+  dict set captures [$sram getName] $capture
+  puts [format "%s: read registers at %.3f ns, tapped on %s %.0f um away" \
+    [$sram getName] $capture [$net getName] $distance]
+}
+estimate_parasitics -placement
+
+# A tap that leaves an SRAM much more than the lead ahead gets buffers in front of its pin, one at
+# a time, until it is within 0.1 ns of the lead.
+foreach sram_clock $sram_clocks {
+  set sram [[$sram_clock getInst] getName]
+  set pin [get_pins $sram/[[$sram_clock getMTerm] getName]]
+  lassign [$sram_clock getAvgXY] found x y
+  for {set added 0} {$added < 3} {incr added} {
+    if {[dict get $captures $sram] - [get_property $pin arrival_max_rise] <= $lead + 0.1} break
+    insert_buffer -buffer_cell $::env(TREE_ROOT_BUFFER) -load_pins $pin \
+      -buffer_name clkbuf_sram_$added -net_name clknet_sram_$added \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    estimate_parasitics -placement
+  }
+}
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
@@ -204,8 +210,10 @@ puts [format "clock tree slow: %d registers, insertion %.3f to %.3f ns, mean %.3
   [lindex $latencies 0] [lindex $latencies end] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
 foreach sram_clock $sram_clocks {
   set sram [[$sram_clock getInst] getName]
+  set arrivals [lmap pin [dict get $read_registers $sram] {get_property [get_pins $pin] arrival_max_rise}]
   puts [format "clock tree slow: %s clock at %.3f ns, read registers %.3f ns" $sram \
-    [get_property [get_pins $sram/[[$sram_clock getMTerm] getName]] arrival_max_rise] [dict get $captures $sram]]
+    [get_property [get_pins $sram/[[$sram_clock getMTerm] getName]] arrival_max_rise] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
 source flow/timing_summary.tcl
 report_design_area

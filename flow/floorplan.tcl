@@ -66,6 +66,21 @@ set height_um [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
 set die_height [expr {int(ceil($height_um * $dbu / $row_height)) * $row_height}]
 set die_width [expr {int(round($aspect * $die_height / $site_width)) * $site_width}]
+puts [format "outline from this netlist at %s%% utilization: die %.2f x %.2f um" $::env(CORE_UTILIZATION) \
+  [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]]
+
+# FIXED OUTLINE
+# Since RTL freeze the die is fixed (DIE_WIDTH and DIE_HEIGHT), so that later netlists keep the
+# outline that neighbours plan around. The fixed size must lie on the site and row grid.
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+  set fixed_width [expr {round($::env(DIE_WIDTH) * $dbu)}]
+  set fixed_height [expr {round($::env(DIE_HEIGHT) * $dbu)}]
+  if {$fixed_width % $site_width != 0 || $fixed_height % $row_height != 0} {
+    error "fixed die $::env(DIE_WIDTH) x $::env(DIE_HEIGHT) um is off the site grid"
+  }
+  set die_width $fixed_width
+  set die_height $fixed_height
+}
 set notch_width [expr {int(ceil($::env(NOTCH_WIDTH) * $die_width / $site_width)) * $site_width}]
 set notch_height [expr {int(ceil($::env(NOTCH_HEIGHT) * $die_height / $row_height)) * $row_height}]
 set notch_x [expr {$die_width - $notch_width}]

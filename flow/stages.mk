@@ -6,6 +6,10 @@ export CORE_MARGIN = 10
 export DIE_ASPECT = 1.6
 export NOTCH_WIDTH = 0.30
 export NOTCH_HEIGHT = 0.35
+# Fixed at RTL freeze from run route-3 (placed utilization 52.7% over the L core); the notch
+# follows from the shares above: 560.64 x 412.02 um.
+export DIE_WIDTH = 1868.64
+export DIE_HEIGHT = 1168.02
 export BANK_MACRO = RM_IHPSG13_1P_64x64_c2_bm_bist
 export BUFFER_MACRO = RM_IHPSG13_1P_256x48_c2_bm_bist
 export MACRO_HALO = 5

@@ -34,15 +34,121 @@ read_spef $spef
 
 # CONSTRAINTS
 # The models come from the functional constraints without drivers, because write_timing_model
-# counts the clock port's driving cell into every arc.
+# counts the clock port's driving cell into every arc. The SDC's derates are recorded, so that
+# they can be set again after the derate-free timing of the input constraints.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+rename set_timing_derate sdc_timing_derate
+proc set_timing_derate {args} {
+  lappend ::sdc_derates $args
+  sdc_timing_derate {*}$args
+}
 set ::clock_tree_built 1
 read_sdc constraints/sittang_demap_func.sdc
 
 # VIEWS
-write_timing_model -library_name sittang_demap_$corner -cell_name sittang_demap \
-  $::env(VIEW_DIR)/sittang_demap_$corner.lib
+set liberty $::env(VIEW_DIR)/sittang_demap_$corner.lib
+write_timing_model -library_name sittang_demap_$corner -cell_name sittang_demap $liberty
+
+# OCV IN THE INPUT CONSTRAINTS
+# write_timing_model drops the derates while it times the arcs. The chip derates the
+# clock-to-output arcs again as cell delays, but not the setup and hold values, which would read
+# about 5% of the inside path optimistic. The worst margin of each input and data edge is therefore
+# timed with and without the SDC's derates, and the difference is added to every value of that
+# pin's setup (or hold) table. The margin excludes the port arrival, which the derate also moves
+# through the reference pin. Recovery and removal count as setup and hold, as in the model.
+proc input_margins {} {
+  set margins [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach {check delay sign} {setup max 1 hold min -1} {
+        foreach end [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1] {
+          if {![$end is_check]} continue
+          set margin [expr {[$end slack] + $sign * [[[$end path] start_path] arrival]}]
+          set key [list $name $check $edge]
+          if {![dict exists $margins $key] || $margin < [dict get $margins $key]} {
+            dict set margins $key $margin
+          }
+        }
+      }
+    }
+  }
+  return $margins
+}
+
+set derated [input_margins]
+unset_timing_derate
+set underated [input_margins]
+foreach derate $sdc_derates {
+  sdc_timing_derate {*}$derate
+}
+set shifts [dict create]
+dict for {key margin} $derated {
+  dict set shifts $key [sta::time_sta_ui [expr {[dict get $underated $key] - $margin}]]
+}
+
+set file [open $liberty]
+set text [read $file]
+close $file
+if {![regexp {time_unit\s*:\s*"1ns"} $text]} {
+  error "$liberty is not in ns"
+}
+regsub {comment\s*:\s*"";} $text {comment : "written by flow/views.tcl";} text
+
+# Constraint tables
+set pin ""
+set check ""
+set table ""
+set patched [dict create]
+set lines {}
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+    set check ""
+  } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $line -> check]} {
+  } elseif {[regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> table]} {
+  } elseif {[regexp {^\s*values\(} $line] && [regexp {^(rise|fall)_constraint$} $table -> edge]
+            && [dict exists $shifts [list $pin $check $edge]]} {
+    set key [list $pin $check $edge]
+    if {![regexp {^(\s*values\()(.*)(\);\s*)$} $line -> head body tail]} {
+      error "unparsed $check $table of $pin in $liberty: $line"
+    }
+    set rows {}
+    foreach {quoted row} [regexp -all -inline {"([^"]*)"} $body] {
+      set values {}
+      foreach value [split $row ,] {
+        set value [string trim $value]
+        if {![string is double -strict $value]} {
+          error "unparsed $check $table of $pin in $liberty: $line"
+        }
+        lappend values [format %.5f [expr {$value + [dict get $shifts $key]}]]
+      }
+      lappend rows "\"[join $values ,]\""
+    }
+    if {![llength $rows]} {
+      error "unparsed $check $table of $pin in $liberty: $line"
+    }
+    set line $head[join $rows {, }]$tail
+    dict set patched $key 1
+  }
+  lappend lines $line
+}
+set missing {}
+foreach key [dict keys $shifts] {
+  if {![dict exists $patched $key]} {
+    lappend missing [join $key]
+  }
+}
+if {[llength $missing]} {
+  error "no constraint table in $liberty for [join $missing {, }]"
+}
+set file [open $liberty w]
+puts -nonewline $file [join $lines \n]
+close $file
+set range [lsort -real [dict values $shifts]]
+puts [format "%s: %d input constraint tables shifted by %.1f to %.1f ps" $liberty [dict size $patched] \
+  [expr {1000 * [lindex $range 0]}] [expr {1000 * [lindex $range end]}]]
+
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }

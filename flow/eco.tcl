@@ -1,0 +1,150 @@
+source flow/load.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set reports $::env(STAGE_REPORTS)
+
+# EXTRACTED PARASITICS
+# The parasitics come from flow/extract.tcl in a session of its own, because extraction rewrites
+# the wires of the database that this stage writes.
+proc read_extracted {prefix} {
+  foreach {corner scale} $::env(ROUTE_CAPACITANCE_SCALE) {
+    read_spef -corner $corner $prefix.$corner.spef
+  }
+}
+
+# FUNCTIONAL MODE
+# The flow constraints leave test_mode free, which opens paths that no sign-off mode has (the
+# point-table write register into the lanes misses by 0.35 ns only there). The ECO therefore
+# judges the functional mode. Shift mode runs at 40 ns and its hold paths were repaired with the
+# flow constraints in the route stage.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc constraints/sittang_demap_func.sdc
+read_extracted $::env(SPEF_PREFIX)
+source flow/timing_summary.tcl
+
+# MISSES
+proc electrical_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc misses {} {
+  set setup [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+  set hold [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+  set electrical [llength [electrical_misses]]
+  puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" $setup $hold $electrical]
+  return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+}
+
+if {![misses]} {
+  puts "eco: nothing to repair, the routed database passes unchanged"
+  write_db $::env(STAGE_OUTPUT)
+  return
+}
+
+# FOOTPRINT BEFORE
+# A net is rerouted when a pin joins or leaves it or when one of its cells moves or changes size.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [lsort [lmap pin [$net getITerms] {$pin getId}]]
+}
+
+# REPAIR
+# New nets would be timed from wire-load models, because the session holds extracted parasitics
+# and no estimate. So slew, capacitance and setup are repaired by sizing alone, which keeps every
+# net and its extracted wire. The drivers of slew and capacitance misses go up one drive strength
+# of their own function per round. Only hold repair adds cells, short ones beside their loads.
+proc stronger {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> family drive]} { return "" }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp {^(.*_)(\d+)$} [$candidate getName] -> other size]} continue
+      if {$other ne $family || $size <= $drive || [$candidate getName] in $::env(DONT_USE_CELLS)} continue
+      if {$best eq "" || $size < [lindex $best 0]} { set best [list $size $candidate] }
+    }
+  }
+  return [lindex $best 1]
+}
+
+global_route -start_incremental
+for {set round 0} {$round < 3 && [llength [set pins [electrical_misses]]]} {incr round} {
+  set drivers [dict create]
+  foreach name $pins {
+    if {[string first / $name] < 0} continue
+    set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
+    set pin [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+    if {[$pin getNet] eq "NULL"} continue
+    foreach driver [[$pin getNet] getITerms] {
+      if {[$driver isOutputSignal]} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+    }
+  }
+  dict for {name driver} $drivers {
+    set master [stronger [$driver getMaster]]
+    if {$master eq ""} {
+      puts "eco: no stronger cell for $name ([[$driver getMaster] getName])"
+      continue
+    }
+    puts "eco: $name [[$driver getMaster] getName] to [$master getName]"
+    $driver swapMaster $master
+  }
+}
+repair_timing -setup -sequence sizeup,swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} { lappend touched [[$pin getNet] getName] }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort [lmap pin [$net getITerms] {$pin getId}]]} {
+    lappend touched $name
+  }
+}
+set touched [lsort -unique $touched]
+foreach name $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [llength $touched] nets to reroute"
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas $::env(DIODE_CELL) -iterations 1
+  detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+check_antennas -report_file $reports/5_eco_antennas.rpt
+global_connect
+write_db $::env(STAGE_OUTPUT)
+
+# REPORTS
+# The database is written, so the new wires can be extracted in this session.
+set ::env(SPEF_PREFIX) $::env(SPEF_PREFIX).repaired
+source flow/extract.tcl
+read_extracted $::env(SPEF_PREFIX)
+source flow/timing_summary.tcl
+misses
+report_design_area
