@@ -165,6 +165,10 @@ The route stage runs in this order:
    gates.
 #. Global routing, then electrical and timing repair on the global routes, with incremental
    rerouting of what moved.
+#. Driver sizing for the SRAM inputs. An SRAM input allows 0.595 ns of slew, and on the point
+   table's long write-data nets the extracted slew is up to 1.37 times the global-route
+   estimate. Each driver of an SRAM input above 0.42 ns (``ROUTE_SRAM_SLEW``) goes up one drive
+   strength, for at most three rounds with incremental rerouting.
 #. Antenna repair on the global routes with diodes and jumpers.
 #. A gate. Detailed routing starts only when the setup slack at the slow corner is at least
    -0.3 ns, because global-route parasitics read pessimistic and extraction recovers that much.
@@ -213,6 +217,12 @@ Hold buffers are still added, because they stand beside their loads on short net
 
 The repaired database is extracted again in the same session, and the log gives the slack and
 the misses that remain.
+
+Note that the ECO's detailed route is a known weakness on this block. Run on a database read
+back from disk, it rerouted parts of the clock-trunk nets, which carry a non-default rule, and
+left 46 of them open (run route-4). The route stage therefore sizes the SRAM input drivers
+before detailed routing, so that the ECO normally passes the database unchanged. Any rerouting
+ECO must be followed by a check for opens, which sign-off's routing and LVS checks give.
 
 Finish
 ------

@@ -22,6 +22,7 @@ export ROUTE_LAYER_RC = Metal2 4.40e-4 1.18e-4 Metal3 4.42e-4 1.64e-4 Metal4 4.3
 export ROUTE_CAPACITANCE_SCALE = slow 1.12 fast 0.88
 export ROUTE_SLEW_MARGIN = 20
 export ROUTE_CAP_MARGIN = 20
+export ROUTE_SRAM_SLEW = 0.42
 export ROUTE_SLACK_FLOOR = -0.3
 export ROUTE_ITERATIONS = 40
 
@@ -53,13 +54,13 @@ $(FLOW_DIR)/4_cts.odb: $(call stamps,$(FLOW_DIR)/3_place.odb flow/load.tcl flow/
 
 # ROUTING
 # The global route is kept as well, so that a run stopped at its gate can be inspected.
-$(FLOW_DIR)/5_route.odb: $(call stamps,$(FLOW_DIR)/4_cts.odb flow/load.tcl flow/route.tcl flow/timing_summary.tcl flow/backend.mk $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
+$(FLOW_DIR)/5_route.odb: $(call stamps,$(FLOW_DIR)/4_cts.odb flow/load.tcl flow/sizing.tcl flow/route.tcl flow/timing_summary.tcl flow/backend.mk $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
 	STAGE_INPUT=$(FLOW_DIR)/4_cts.odb STAGE_OUTPUT=$@ ROUTE_GLOBAL_OUTPUT=$(FLOW_DIR)/5_global_route.odb \
 	  STAGE_REPORTS=$(FLOW_LOGS) TIMING_LABEL=route $(STAGE) flow/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/5_route.log; rm -f $@; exit 1; }
 
 # ECO ON THE ROUTED BLOCK
-$(FLOW_DIR)/5_eco.odb: $(call stamps,$(FLOW_DIR)/5_route.odb flow/load.tcl flow/extract.tcl flow/eco.tcl flow/timing_summary.tcl flow/backend.mk $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
+$(FLOW_DIR)/5_eco.odb: $(call stamps,$(FLOW_DIR)/5_route.odb flow/load.tcl flow/sizing.tcl flow/extract.tcl flow/eco.tcl flow/timing_summary.tcl flow/backend.mk $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
 	STAGE_INPUT=$(FLOW_DIR)/5_route.odb SPEF_PREFIX=$(FLOW_LOGS)/5_eco $(STAGE) flow/extract.tcl > $(FLOW_LOGS)/5_eco_extract.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/5_eco_extract.log; exit 1; }
 	STAGE_INPUT=$(FLOW_DIR)/5_route.odb STAGE_OUTPUT=$@ STAGE_REPORTS=$(FLOW_LOGS) SPEF_PREFIX=$(FLOW_LOGS)/5_eco TIMING_LABEL=eco \

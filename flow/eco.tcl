@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/sizing.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(STAGE_REPORTS)
 
@@ -64,43 +65,18 @@ foreach net [$block getNets] {
 # and no estimate. So slew, capacitance and setup are repaired by sizing alone, which keeps every
 # net and its extracted wire. The drivers of slew and capacitance misses go up one drive strength
 # of their own function per round. Only hold repair adds cells, short ones beside their loads.
-proc stronger {master} {
-  if {![regexp {^(.*_)(\d+)$} [$master getName] -> family drive]} { return "" }
-  set best ""
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      if {![regexp {^(.*_)(\d+)$} [$candidate getName] -> other size]} continue
-      if {$other ne $family || $size <= $drive || [$candidate getName] in $::env(DONT_USE_CELLS)} continue
-      if {$best eq "" || $size < [lindex $best 0]} { set best [list $size $candidate] }
-    }
-  }
-  return [lindex $best 1]
-}
-
 global_route -start_incremental
 for {set round 0} {$round < 3 && [llength [set pins [electrical_misses]]]} {incr round} {
-  set drivers [dict create]
+  set iterms {}
   foreach name $pins {
     if {[string first / $name] < 0} continue
     set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
     if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
-    set pin [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
-    if {[$pin getNet] eq "NULL"} continue
-    foreach driver [[$pin getNet] getITerms] {
-      if {[$driver isOutputSignal]} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
-    }
+    lappend iterms [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
   }
-  dict for {name driver} $drivers {
-    set master [stronger [$driver getMaster]]
-    if {$master eq ""} {
-      puts "eco: no stronger cell for $name ([[$driver getMaster] getName])"
-      continue
-    }
-    puts "eco: $name [[$driver getMaster] getName] to [$master getName]"
-    $driver swapMaster $master
-  }
+  upsize_drivers $iterms
 }
 repair_timing -setup -sequence sizeup,swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

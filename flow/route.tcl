@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/sizing.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # LAYER RC
@@ -66,6 +67,28 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/5_congestion_timing.rpt
+
+# SRAM INPUT SLEW
+# The SRAM inputs allow 0.595 ns of slew. On the point table's long write-data nets the extracted
+# slew came out up to 1.37 times the global-route estimate (run route-4), so each SRAM input above
+# ROUTE_SRAM_SLEW here gets a stronger driver, for at most three rounds.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -global_routing
+  set slow_pins {}
+  foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    foreach pin [$sram getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+      set slew [get_property [get_pins [$sram getName]/[[$pin getMTerm] getName]] slew_max]
+      if {$slew > $::env(ROUTE_SRAM_SLEW)} { lappend slow_pins $pin }
+    }
+  }
+  puts "round $round: [llength $slow_pins] SRAM inputs above $::env(ROUTE_SRAM_SLEW) ns"
+  if {![llength $slow_pins] || ![upsize_drivers $slow_pins]} break
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/5_congestion_sram.rpt
+}
 
 # ANTENNAS ON GLOBAL ROUTES
 repair_antennas $::env(DIODE_CELL) -iterations 5

@@ -68,3 +68,13 @@ figures use ideal clocks and estimated wires. Area is the placed standard-cell a
      - 0 (router), 0 (deck)
      - 715,740
      - ``signoff_route3.rst``
+   * - route-4
+     - 4f28ae3
+     - sign-off
+     - +0.190
+     - 0
+     - +0.053
+     - 0
+     - 110 (router, after the ECO), 2 (deck); 46 opens
+     - 717,125
+     - ``route4_eco.rst``
