@@ -325,9 +325,34 @@ when a timed input has no such table or a value in one cannot be read. Some limi
 * Every corner's session times the inputs twice more, which took about 35 s per corner on the
   clock-tree database.
 
-We have run the check on the clock-tree database with estimated parasitics in place of the SPEF,
-for views written with and without the patch. The routed block with extracted parasitics has not
-been checked with the patch yet.
+The clock-to-output arcs need no such patch, but they do need a fresh parasitic reduction.
+``write_timing_model`` takes the SDC's port loads off, times the arrival at each output with the
+wire inside the block only, and writes the arc as a table over the total load at the output
+buffer. The model's output pin carries that wire as its capacitance, so at the chip the arc is read at the wire plus the external
+load. OpenSTA keeps the reduced network of every SPEF net, port load included, until the SPEF is
+read again, and the functional constraints have already timed the block with the loads to find
+the reference register. Without a fresh read the arrival keeps the external load and the table
+adds it a second time, which made every output late by the buffer's delay for that load. On the
+routed block this was 45 ps for the 10 fF status and scan ports and up to 144 ps for the 30 fF
+stream ports at the slow corner. ``flow/views.tcl`` therefore reads the SPEF again just before
+``write_timing_model``, and once more after it, so that the input timing that follows has its
+loads back. The example below is ``m_axis_tvalid`` rising at the slow corner, without derate, at
+34.4 fF on its output buffer (30 fF of load and 4.4 fF of wire).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Clock to output
+   * - flat, routed block with SPEF
+     - 2.413 ns
+   * - model, arc at 34.4 fF, SPEF not read again
+     - 2.548 ns
+   * - model, arc at 34.4 fF, SPEF read again
+     - 2.413 ns
+
+We first ran the check on the clock-tree database with estimated parasitics in place of the
+SPEF, for views written with and without the input patch.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +373,35 @@ been checked with the patch yet.
      - 47 to 105 ps
      - below 1 ps
      - 25 ps at ``scan_out[7]`` setup (56 ps)
+
+We then ran it on the routed ``6_final.odb`` of run route-4 with its extracted SPEF, for views
+with the input patch written with a single SPEF read and with the two extra reads. The input
+differences stayed below 1 ps in both.
+The SPEF of that database splits the RC networks of 46 clock-tree nets, which an ECO routing fault
+left behind. Both views read the same SPEF, so the fault moves them alike and none of the
+differences comes from it, but the latencies themselves are not final.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Output setup and hold differences, single read
+     - Misses, single read
+     - Worst difference, read again (limit)
+   * - slow
+     - -144 to -45 ps and 35 to 115 ps
+     - 156
+     - 2 ps at ``scan_out[2]`` setup (99 ps)
+   * - typ
+     - -92 to -29 ps and 21 to 70 ps
+     - 156
+     - 2 ps at ``status_out[15]`` setup (78 ps)
+   * - fast
+     - -60 to -19 ps and 14 to 47 ps
+     - 78
+     - 2 ps at ``scan_out[4]`` setup (50 ps)
+
+With the two extra reads, a corner's view session took about 2.5 minutes on the routed block.
 
 Checks
 ------

@@ -47,8 +47,14 @@ set ::clock_tree_built 1
 read_sdc constraints/sittang_demap_func.sdc
 
 # VIEWS
+# OpenSTA keeps each net's reduced SPEF network, port load included, until the SPEF is read again.
+# The SDC has already timed the block with the output loads, which write_timing_model would then
+# count twice, in the clock-to-output arrival and again through the arc's load index. So the SPEF
+# is read again before the model, and once more after it to give the timing below its loads back.
+read_spef $spef
 set liberty $::env(VIEW_DIR)/sittang_demap_$corner.lib
 write_timing_model -library_name sittang_demap_$corner -cell_name sittang_demap $liberty
+read_spef $spef
 
 # OCV IN THE INPUT CONSTRAINTS
 # write_timing_model drops the derates while it times the arcs. The chip derates the
