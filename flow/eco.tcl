@@ -45,7 +45,7 @@ proc misses {} {
 if {![misses]} {
   puts "eco: nothing to repair, the routed database passes unchanged"
   write_db $::env(STAGE_OUTPUT)
-  return
+  exit
 }
 
 # FOOTPRINT BEFORE
