@@ -423,9 +423,10 @@ x of its ``status_out`` or ``scan_out`` partner on the south edge.
 Results
 -------
 
-These figures come from run route-4 (8 threads), the first on the fixed outline. Slack is in ns.
-Setup is the worst slack at the slow corner, and hold is given for both corners. The stage
-figures use the parasitics named in the first column. The sign-off figures are in
+These figures come from run route-5 (8 threads), which passed sign-off. Slack is in ns. Setup
+is the worst slack at the slow corner, and hold is given for both corners. The stage figures use
+the parasitics named in the first column. Sign-off's figures for every mode and corner are in
+``runs/route5_signoff.rst``, and run route-4, in which the ECO stage rerouted, in
 ``runs/route4_eco.rst``.
 
 .. list-table::
@@ -449,49 +450,53 @@ figures use the parasitics named in the first column. The sign-off figures are i
      - -278.6
      - -0.121
      - -0.098
-   * - ``5_route`` at global route, after repair
+   * - ``5_route`` at global route, after repair and SRAM driver sizing
      -
      - +0.018
      - 0
-     - +0.153
-     - +0.051
+     - +0.098
+     - +0.028
    * - ``5_route`` routed, extracted (nominal), flow constraints
-     - 3,172 s
-     - +0.204
+     - 3,071 s
+     - +0.238
      - 0
-     - +0.146
-     - +0.003
-   * - ``5_eco`` before repair, extracted per corner, functional mode
-     - 27 s (extraction)
-     - +0.123
+     - +0.144
+     - +0.016
+   * - ``5_eco``, extracted per corner, functional mode
+     - 27 s and 57 s
+     - +0.151
      - 0
-     - +0.181
-     - +0.012
-   * - ``5_eco`` after repair, extracted per corner, functional mode
-     - 1,302 s
-     - +0.136
+     - +0.170
+     - +0.025
+   * - sign-off, functional mode, extracted per corner
+     -
+     - +0.173
      - 0
-     - +0.181
-     - +0.053
+     - +0.170
+     - +0.025
 
 Global routing ended with no overflow. Repair on the global routes added 120 buffers for slew
-and capacitance, 3 for setup and 25 for hold, and resized 83 cells. Detailed routing went from
-10,869 violations to none, and the antenna rounds added 55, 6, 56 and 4 diodes and left none.
-
-The ECO found one slew miss (``u_point_table.u_bank3.u_sram/A_DIN[56]`` at 0.60 ns against the
-macro's 0.595 ns) and no setup or hold miss. It raised the driver ``place13368`` from
-``sg13g2_buf_2`` to ``sg13g2_buf_4``, added 4 hold buffers with the 0.03 ns margin, and rerouted
-29 nets. One antenna round added a diode.
+and capacitance, 3 for setup and 25 for hold, and resized 83 cells. The SRAM input sizing raised
+46 drivers. Detailed routing went from 10,841 violations to none, and one antenna round after it
+added 47 diodes and left none. The ECO stage found nothing to repair.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock figure, slow corner
      - After the tree
+     - Routed and extracted
    * - Register insertion delay (late)
      - 1.902 to 2.186 ns, mean 2.077 ns
+     - 1.839 to 2.414 ns, mean 2.021 ns
+   * - Spread of the registers on port paths
+     -
+     - 0.418 ns
    * - SRAM clock ahead of its read registers
      - 0.47 to 0.55 ns
+     -
+   * - Sign-off's clock latency and port skew
+     -
+     - 1.924 and 0.227 ns
 
-The routed and extracted clock figures are those of ``make check-clock`` and of sign-off, in
-``runs/route4_eco.rst``.
+The routed figures of the second column are those of ``make check-clock``.

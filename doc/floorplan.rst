@@ -48,10 +48,15 @@ delay cells. We measured that growth as 7% and size the core for it (``PLACE_ARE
    * - L-shaped core
      - 1,886,143 um2
    * - Placed utilization
-     - 52.7% (40,806 cells, 649,965 um2)
+     - 52.8% (652,041 um2 of cells, run route-4)
+   * - Die area, as sign-off reports it (bounding box)
+     - 2,182,609 um2
 
-The outline follows the netlist until RTL freeze. After that the die size is written into the
-settings and no longer derived.
+The outline is fixed since RTL freeze. The floorplan stage still derives the outline from the
+netlist and prints it, but uses ``DIE_WIDTH`` and ``DIE_HEIGHT`` from ``flow/stages.mk``
+(1,868.64 x 1,168.02 um), which were taken from the derived outline of the frozen netlist. Run
+route-4 was the first on the fixed outline, and its placement gave 52.8% over the L-shaped
+core.
 
 Macros
 ------

@@ -70,3 +70,11 @@ The hand-off views are the GDS, the LEF abstract, the netlist, SPEF per corner, 
 and Liberty models at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C)
 corners, each written in a session of its own. The kit's SRAM views are referenced by name and
 not shipped. ``make views`` writes them under ``build/flow/views``.
+
+The setup and hold values of the input pins already contain the block's 5% on-chip variation,
+because ``write_timing_model`` leaves it out of constraint arcs. The clock-to-output arcs do not
+contain it, since the chip derates them as cell delays. A chip that uses a derate other than 5%
+must have the views written again with its value. The models have no minimum pulse width arcs,
+their input constraints ignore the input slew, and the hold figures at the outputs come from the
+late arrivals (under 2 ps optimistic on run route-5). ``make check-liberty`` compares the models
+with the extracted block at every corner (worst difference 3 ps on run route-5).

@@ -75,4 +75,6 @@ Diagnosis and fix
 
 The pending rows of route-3 for setup and slew were removed, since sign-off found nothing under
 them. Figures of this run are in ``runs/runs.rst``. DRC and LVS were run on this GDS (main deck,
-903 s; LVS 869 s). The project's own checks were not run on this database.
+903 s; LVS 869 s). Of the project's own checks only ``scripts/check_liberty.tcl`` was run on this database. It
+failed on every output port (up to 144 ps at ``s_axis_tready`` setup, slow corner), which led to
+the fix of the clock-to-output arcs in ``flow/views.tcl`` (see the back-end document).

@@ -78,3 +78,13 @@ figures use ideal clocks and estimated wires. Area is the placed standard-cell a
      - 110 (router, after the ECO), 2 (deck); 46 opens
      - 717,125
      - ``route4_eco.rst``
+   * - route-5
+     - 6990d86
+     - sign-off, SIGNOFF PASS
+     - +0.173
+     - 0
+     - +0.025
+     - 0
+     - 0 (router), 0 (deck)
+     - 717,245
+     - ``route5_signoff.rst``

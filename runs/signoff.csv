@@ -1,14 +1,14 @@
 name,figure,value
 sittang_demap,bench_cell_cycles,16
-sittang_demap,cell_area_um2,717125
+sittang_demap,cell_area_um2,717245
 sittang_demap,core_area_um2,2.11714e+06
 sittang_demap,die_area_um2,2.18261e+06
 sittang_demap,excepted_endpoints,0
 sittang_demap,exceptions,5
-sittang_demap,hold_slack_ns,0.05273
+sittang_demap,hold_slack_ns,0.025344
 sittang_demap,period_ns,7.14
-sittang_demap,power_mw,63.5499
-sittang_demap,setup_slack_ns,0.190117
+sittang_demap,power_mw,63.8746
+sittang_demap,setup_slack_ns,0.173211
 sittang_demap,synth_cells,43719
 sittang_demap,timed_endpoints,28270
-sittang_demap,wire_length_um,2.30882e+06
+sittang_demap,wire_length_um,2.31208e+06
