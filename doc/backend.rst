@@ -221,8 +221,11 @@ the misses that remain.
 Note that the ECO's detailed route is a known weakness on this block. Run on a database read
 back from disk, it rerouted parts of the clock-trunk nets, which carry a non-default rule, and
 left 46 of them open (run route-4). The route stage therefore sizes the SRAM input drivers
-before detailed routing, so that the ECO normally passes the database unchanged. Any rerouting
-ECO must be followed by a check for opens, which sign-off's routing and LVS checks give.
+before detailed routing, so that the ECO normally passes the database unchanged. When the ECO
+does reroute, it ends with ``scripts/check_spef_nets.py`` on its own extraction, which fails the
+stage if any net's RC network does not join all of its pins. On route-4's extraction it reports
+the 46 trunk nets and fails, and on route-5's it passes (42,813 nets). The root cause in the
+router is not found, so a rerouting ECO on this block will fail until it is.
 
 Finish
 ------

@@ -60,7 +60,7 @@ $(FLOW_DIR)/5_route.odb: $(call stamps,$(FLOW_DIR)/4_cts.odb flow/load.tcl flow/
 	  || { tail -20 $(FLOW_LOGS)/5_route.log; rm -f $@; exit 1; }
 
 # ECO ON THE ROUTED BLOCK
-$(FLOW_DIR)/5_eco.odb: $(call stamps,$(FLOW_DIR)/5_route.odb flow/load.tcl flow/sizing.tcl flow/extract.tcl flow/eco.tcl flow/timing_summary.tcl flow/backend.mk $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
+$(FLOW_DIR)/5_eco.odb: $(call stamps,$(FLOW_DIR)/5_route.odb flow/load.tcl flow/sizing.tcl flow/extract.tcl flow/eco.tcl scripts/check_spef_nets.py flow/timing_summary.tcl flow/backend.mk $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
 	STAGE_INPUT=$(FLOW_DIR)/5_route.odb SPEF_PREFIX=$(FLOW_LOGS)/5_eco $(STAGE) flow/extract.tcl > $(FLOW_LOGS)/5_eco_extract.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/5_eco_extract.log; exit 1; }
 	STAGE_INPUT=$(FLOW_DIR)/5_route.odb STAGE_OUTPUT=$@ STAGE_REPORTS=$(FLOW_LOGS) SPEF_PREFIX=$(FLOW_LOGS)/5_eco TIMING_LABEL=eco \

@@ -124,3 +124,11 @@ read_extracted $::env(SPEF_PREFIX)
 source flow/timing_summary.tcl
 misses
 report_design_area
+
+# OPENS
+# Run again on a database read back from disk, the router once left clock-trunk nets in pieces
+# (run route-4). A repaired block must extract with every net in one piece, or the stage fails.
+if {[catch {exec python3 scripts/check_spef_nets.py $::env(SPEF_PREFIX).nominal.spef} result]} {
+  error "eco: $result"
+}
+puts $result

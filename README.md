@@ -86,5 +86,6 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
   command's size check is judged against a looser figure than the specification gives, and the
   project tracks the estimate itself (`signoff/pending`).
 - The ECO stage's detailed route left clock-trunk nets open when it rerouted (run route-4). The
-  route stage now avoids the miss that called for it, and the ECO passed route-5 unchanged, but
-  a rerouting ECO on this block must be checked for opens.
+  route stage now avoids the miss that called for it, and the ECO passed route-5 unchanged. A
+  rerouting ECO now fails its own stage when any extracted net is in pieces
+  (`scripts/check_spef_nets.py`), so an ECO that reroutes cannot yet complete on this block.
