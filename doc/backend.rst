@@ -37,6 +37,9 @@ results repeat.
    * - ``check-pins``
      - ``scripts/check_pins.py``
      -
+   * - ``check-liberty``
+     - ``scripts/check_liberty.tcl``
+     - ``build/liberty_check/``
 
 Clock tree
 ----------
