@@ -102,3 +102,13 @@ The project's own checks, run by the same ``make signoff``, all passed:
 
 Still open outside the command: the weighted strips of rotated 256-QAM (a known functional
 miss) and the planned cell count, both in ``signoff/pending``.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit 10b23e5, with an empty build folder and without
+``--record``, rebuilt the block from synthesis in 5,718 s in all and repeated route-5 exactly:
+the same global-route, ECO and sign-off figures, ``PASS record 15 of 15 items passed`` against
+``runs/signoff.csv``, and ``SIGNOFF PASS sittang_demap: 29 passed``. The lock check was not
+applicable in that clone, which lies outside the project's workspace. Every own check passed
+again.
