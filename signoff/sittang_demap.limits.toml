@@ -69,3 +69,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cell_cycles"
 max = 16.0
+
+# OUTLINE FIXED AT RTL FREEZE: 1,868.64 x 1,168.02 um bounding box, south-east notch 560.64 x 412.02 um
+[[goal]]
+figure = "die_area_um2"
+max = 2182700
