@@ -120,10 +120,12 @@ Second reading
        when one component is faded (Q erased, sent point (1, 15), rotation atan(1/16)):
        the I sign LLR comes out about 64 times too large.
      - high
-     - Not fixed. A correct choice takes each column's best row under both weights,
-       which needs a weighted estimate per column and addresses per bank. The miss is
-       listed with its figures in the specification's known misses.
-     - ``model/search_proof.py`` (reported, not enforced)
+     - Fixed after RTL freeze. Each column takes its nearest row and each row its
+       nearest column under both weights, from slopes worked out while the previous
+       symbol issues, with an address per bank. That is 8 reads and 16 cycles per cell.
+       The case now gives the full search's LLRs.
+     - ``model/search_proof.py`` (enforced, ``--self-test`` restores the unweighted
+       strips and fails); bench run ``test=weighted``
    * - R2-3
      - A commit or reload overtakes a symbol that is still making its table reads, so
        its last reads see another set or new points.

@@ -181,31 +181,51 @@ with d_I) and as bit 2j+1 (a Q bit with d_Q). Each LLR then depends on its own
 component only, which is exact because the other component's minimum cancels in
 the difference.
 
-Rotated 256-QAM strips
-~~~~~~~~~~~~~~~~~~~~~~
+Rotated 256-QAM line search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The strip search follows the low-complexity 2D SSD demapping of Section II-B.2
-of the RCQD demapper ASIP paper, with the table read in strip order as in
-Section III-A.4. The received point is rotated back onto the square grid to
-pick one row and one column of it.
+The search follows the low-complexity 2D SSD demapping of Section II-B.2 of the
+RCQD demapper ASIP paper, with the table read in strip order as in Section
+III-A.4, but it takes the Q-delay weights into account. The received point is
+rotated back onto the square grid. Along any row or column of the grid the
+weighted distance is a convex quadratic, so the grid point nearest its vertex,
+clamped to the grid, is the nearest point of that line. The 16 column minima
+and the 16 row minima then contain every bit's minimum exactly, for any pair of
+weights. With w_I = c_I^2 and w_Q = c_Q^2 (the lane squares c e), and tan(alpha)
+= 1/16, the vertex of row v lies at column p + k_r (q - v) and that of column u
+at row q + k_c (p - u), where p and q are the point's grid coordinates and
+
+* k_r = 16 (w_Q - w_I) / (256 w_I + w_Q) and k_c = 16 (w_Q - w_I) / (w_I + 256 w_Q).
+
+The block computes this in integers as follows.
 
 * t_I = A y_I + B y_Q and t_Q = A y_Q - B y_I, with A = round(2^16 cos(alpha) /
   (2 delta)) and B = round(2^16 sin(alpha) / (2 delta)).
-* Column u0 = clamp((t_I >>> 16) + 8, 0, 15) and row v0 = clamp((t_Q >>> 16) +
-  8, 0, 15).
-* Reads 0 and 1 take words 2 v0 and 2 v0 + 1 of every bank, the row strip v0
-  as stored.
-* Reads 2 and 3 take words 2 (15 - u0) and 2 (15 - u0) + 1, the stored row
-  strip 15 - u0, and turn every point by +90 degrees. The turned point is
-  (-X_Q, X_I). Its label swaps each even and odd bit pair of ``label[7:0]``
-  and then inverts bit 0.
+* P = t_I >>> 8 and Q = t_Q >>> 8, grid positions with 8 fraction bits.
+* N = 16 (w_Q - w_I). The slopes K_r = trunc(N 2^12 / (256 w_I + w_Q)) and K_c =
+  trunc(N 2^12 / (w_I + 256 w_Q)) are rounded toward zero, and a slope is 0 when
+  its divisor is 0 (both weights 0). Both lie within -65536 to 65536.
+* Row v takes column c_v = clamp((((P + 2048) << 12) + K_r (Q + 1920 - 256 v)) >>> 20,
+  0, 15), and column u takes row r_u = clamp((((Q + 2048) << 12) + K_c (P + 1920
+  - 256 u)) >>> 20, 0, 15).
+* Read j = 0 to 3 gives bank b the word 2 r_u + (j >> 1) with u = 4j + b. Slot
+  j & 1 holds the point (u, r_u), and the other slot the point (u XOR 4, r_u).
+* Read j = 4 to 7 gives bank b the word 2 (15 - c_v) + ((j - 4) >> 1) with v =
+  4 (j - 4) + b, and turns every point by +90 degrees. Slot j & 1 holds the
+  point (c_v, v) and the other slot (c_v, v XOR 4). The turned point is (-X_Q,
+  X_I). Its label swaps each even and odd bit pair of ``label[7:0]`` and then
+  inverts bit 0.
 
-These are 4 reads and 32 candidates. The distances use the stored rotated
-points and the received point with both Q-delay weights, not the transformed
-values.
+These are 8 reads and 64 candidates, every bank with its own address. The
+distances use the stored rotated points and the received point with both
+Q-delay weights. The line positions are computed while the previous symbol
+issues. They add nothing to the lanes' running minimum or to the drain. With
+equal weights both slopes are 0, and the reads give row v0 and column u0 as
+the unweighted strips of the paper do.
 
 With the project's table (delta = 110, alpha = atan(1/16)) we have A = 297 and
-B = 19.
+B = 19. The slopes assume tan(alpha) = 1/16, the DVB-T2 rotation of 256-QAM, so
+a table rotated by another angle gives approximate line minima.
 
 1024-NUC window
 ~~~~~~~~~~~~~~~
@@ -292,11 +312,14 @@ Search results
 --------------
 
 All figures come from ``python3 model/search_proof.py`` (seed 2024). In exact
-arithmetic, with real-valued points, the exact inverse rotation and Euclidean
-distances, the strips found every bit minimum of a full search for 4,000
-uniform points. The table below uses the widths above and compares with a full
-max-log search in the same arithmetic. A symbol counts as equal when all of its
-LLRs match.
+arithmetic, with real-valued points, the exact inverse rotation, real slopes
+and weighted squared distances, the line search found every bit minimum of a
+full search for 4,000 uniform points. Every second point there has one of the
+weight pairs (255, 0), (0, 255), (0, 0), (255, 1), (1, 255), (200, 0), (0, 200),
+(1, 0), (0, 1), (255, 16), (16, 255) and (128, 128), and the others have random
+weights. The table below uses the widths above and compares with a full max-log
+search in the same arithmetic. A symbol counts as equal when all of its LLRs
+match.
 
 .. list-table::
    :header-rows: 1
@@ -307,21 +330,26 @@ LLRs match.
      - Equal at scale 9
      - Equal at scale 12
      - Largest difference at scale 12
-   * - Strips, noise-free points, c_I = c_Q
+   * - Lines, noise-free points, c_I = c_Q
      - 1,536
      - 1,521
      - 1,536
      - 0
-   * - Strips, noisy and uniform points, c_I = c_Q
+   * - Lines, noisy and uniform points, c_I = c_Q
      - 4,000
-     - 3,983
-     - 3,986
+     - 3,982
+     - 3,989
      - 1
-   * - Strips, c_I differs from c_Q
-     - 2,512
-     - 1,997
-     - 1,323
-     - 31
+   * - Lines, one component erased
+     - 3,036
+     - 3,036
+     - 3,036
+     - 0
+   * - Lines, c_I differs from c_Q
+     - 4,024
+     - 4,020
+     - 4,019
+     - 1
    * - Unrotated 256-QAM against a full 2D search
      - 1,500
      - 1,500
@@ -355,30 +383,38 @@ LLRs match.
 
 The script fails when one of these holds no longer.
 
-* The strip rule misses a bit minimum in exact arithmetic, or the model's strip
-  candidates are not row v0 and column u0 with their true labels.
+* The line rule misses a bit minimum in exact arithmetic.
+* With one component erased or unequal weights, the line search differs from
+  the full search at scale 9 or 12 by more than it does with equal weights.
+* The sent levels (1, 15) with Q erased (y = (7, 0), c = (255, 0)) do not give
+  the full search's LLRs.
+* Both weights 0 give a nonzero LLR.
 * A separable search differs from a full search with unsaturated sums.
 * The 1024-NUC window lacks either value of any of the ten bits, gives a
   nonzero LLR with both weights 0, or gives an axis point a sign LLR that is
   not zero or not equal to the full search at scales 9 and 12.
 
 ``--self-test`` removes the NUC mirror flags and the sign inversion of the
-turned label, and the script must then report failures and exit with status 1.
+turned label, and chooses the rotated 256-QAM lines without the weights (row v0
+and column u0, the strips of the paper). The script must then report failures
+and exit with status 1.
+
+The script also counts, over 2,000 uniform points, the grid lines whose issued
+point lies above the line's least lane distance. It found 6,274 of 64,000. These
+are near-ties, where A, B, the 8 position bits and the 12 slope bits move the
+vertex by a few hundredths of a step, and the floor of c e >> 7 moves the lane's
+own minimum. They change an LLR only where the line holds a bit minimum, which
+the table above measures.
 
 Known misses
 ~~~~~~~~~~~~
 
-* The strips are exact in exact arithmetic, but not in the block's
-  arithmetic. A and B have about 9 and 5 significant bits, so the window moves
-  by up to about 0.02 of a level step near its boundaries, and the
-  per-component floor and saturation make the distance slightly
-  non-Euclidean. Near-ties then split by up to 5 LSB at scale 0, 4 at scale 9
-  and 1 at scale 12.
-* With unequal weights (Q delay with fading or erasure) the strips can miss the
-  nearest point. For the sent levels (1, 15) with Q erased (y = (7, 0), c =
-  (255, 0)) the strips give -12 for bits 0 and 1 at scale 12 where the full
-  search gives 0. We keep the strips for their 8-cycle symbol time, since a
-  full search of 256 points would take 32 reads.
+* The line search is exact in exact arithmetic, but not in the block's
+  arithmetic. A and B have about 9 and 5 significant bits, the positions 8
+  fraction bits and the slopes 12, so a vertex moves by up to a few hundredths
+  of a step, and the per-component floor and saturation make the distance
+  slightly non-Euclidean. Near-ties then split by up to 7 LSB at scale 0, 2 at
+  scale 9 and 1 at scale 12, with equal or unequal weights.
 * The 1024-NUC window is not exact. The linear estimate is off by up to one
   level on a non-uniform grid, and the row strip covers only the two rows of one
   pair. A near-grid point differs by up to 9 LSB at scale 12, and a point far
@@ -483,10 +519,10 @@ below 16, so the pipeline never stalls and the 16-entry FIFO never overflows.
      - 4
      - 35
    * - 256-QAM rotated
-     - 4
-     - 32
      - 8
-     - 17.5
+     - 64
+     - 16
+     - 8.75
    * - 1024-NUC
      - 8
      - 64

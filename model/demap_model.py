@@ -210,6 +210,7 @@ def full_reads(points):
 
 
 def strip_window(y_i, y_q, coef_a, coef_b):
+    """Unweighted nearest grid point, kept for the search proof's bad input."""
     t_i = coef_a * y_i + coef_b * y_q
     t_q = coef_a * y_q - coef_b * y_i
     column = min(max((t_i >> 16) + 8, 0), 15)
@@ -217,15 +218,60 @@ def strip_window(y_i, y_q, coef_a, coef_b):
     return column, row
 
 
-def strip_reads(y_i, y_q, coef_a, coef_b):
-    column, row = strip_window(y_i, y_q, coef_a, coef_b)
-    turned = 15 - column
-    return [
-        ([2 * row] * 4, "plain", ALL_VALID),
-        ([2 * row + 1] * 4, "plain", ALL_VALID),
-        ([2 * turned] * 4, "turn", ALL_VALID),
-        ([2 * turned + 1] * 4, "turn", ALL_VALID),
-    ]
+# The line slopes assume tan(alpha) = 1/16, the rotation of 256-QAM. Slopes carry
+# SLOPE_FRACTION bits, grid positions POSITION_FRACTION bits.
+SLOPE_FRACTION = 12
+POSITION_FRACTION = 8
+
+
+def strip_slopes(c_i, c_q):
+    """Row and column slopes of the weighted line minima, truncated toward zero."""
+    weight_i = c_i * c_i
+    weight_q = c_q * c_q
+    numerator = 16 * (weight_q - weight_i)
+
+    def quotient(denominator):
+        if denominator == 0:
+            return 0
+        magnitude = (abs(numerator) << SLOPE_FRACTION) // denominator
+        return -magnitude if numerator < 0 else magnitude
+
+    return quotient(256 * weight_i + weight_q), quotient(weight_i + 256 * weight_q)
+
+
+def strip_positions(y_i, y_q, coef_a, coef_b):
+    """Inverse-rotated point in grid steps with POSITION_FRACTION fraction bits."""
+    t_i = coef_a * y_i + coef_b * y_q
+    t_q = coef_a * y_q - coef_b * y_i
+    shift = 16 - POSITION_FRACTION
+    return t_i >> shift, t_q >> shift
+
+
+def strip_lines(y_i, y_q, c_i, c_q, coef_a, coef_b):
+    """Nearest column in each row (columns[v]) and nearest row in each column (rows[u])."""
+    slope_row, slope_column = strip_slopes(c_i, c_q)
+    position_i, position_q = strip_positions(y_i, y_q, coef_a, coef_b)
+    one = 1 << POSITION_FRACTION
+    shift = SLOPE_FRACTION + POSITION_FRACTION
+    row_base = ((position_i + 8 * one) << SLOPE_FRACTION) + slope_row * (position_q + 15 * one // 2)
+    column_base = ((position_q + 8 * one) << SLOPE_FRACTION) + slope_column * (position_i + 15 * one // 2)
+    columns = [min(max((row_base - v * one * slope_row) >> shift, 0), 15) for v in range(16)]
+    rows = [min(max((column_base - u * one * slope_column) >> shift, 0), 15) for u in range(16)]
+    return columns, rows
+
+
+def strip_reads(context):
+    """Reads 0 to 3 take the row nearest each column, reads 4 to 7 the column nearest each row."""
+    columns, rows = strip_lines(context["y_i"], context["y_q"], context["c_i"], context["c_q"],
+                                context["coef_a"], context["coef_b"])
+    reads = []
+    for read in range(4):
+        words = [2 * rows[4 * read + bank] + (read >> 1) for bank in range(4)]
+        reads.append((words, "plain", ALL_VALID))
+    for read in range(4):
+        words = [2 * (15 - columns[4 * read + bank]) + (read >> 1) for bank in range(4)]
+        reads.append((words, "turn", ALL_VALID))
+    return reads
 
 
 def fold(y):
@@ -283,7 +329,7 @@ def nuc_reads(y_i, y_q, coef_a, coef_b):
 def symbol_reads(context):
     code = context["mode"]
     if code == QAM256 and context["rotated"]:
-        return strip_reads(context["y_i"], context["y_q"], context["coef_a"], context["coef_b"])
+        return strip_reads(context)
     if code == QAM256:
         return full_reads(16)
     if code == NUC1024:

@@ -104,8 +104,12 @@ class Tally:
 
 
 # ROTATED 256-QAM STRIPS
-def ideal_strip_misses(rng, trials):
-    """The strip rule in exact arithmetic: ideal points, exact inverse rotation, Euclidean distance."""
+# Weight pairs that must be exact: one component erased, both erased, strongly unequal.
+EDGE_WEIGHTS = ((255, 0), (0, 255), (0, 0), (255, 1), (1, 255), (200, 0), (0, 200), (1, 0), (0, 1),
+                (255, 16), (16, 255), (128, 128))
+
+
+def ideal_grid():
     delta = cons.QAM_DELTA[cons.QAM256]
     angle = cons.QAM_ANGLE[cons.QAM256]
     cos_a, sin_a = math.cos(angle), math.sin(angle)
@@ -116,49 +120,92 @@ def ideal_strip_misses(rng, trials):
         grid_i, grid_q = (2 * u - 15) * delta, (2 * v - 15) * delta
         positions[(u, v)] = (grid_i * cos_a - grid_q * sin_a, grid_i * sin_a + grid_q * cos_a)
         labels[(u, v)] = label
+    return delta, cos_a, sin_a, positions, labels
 
+
+def ideal_lines(y_i, y_q, c_i, c_q, delta, cos_a, sin_a, weighted=True):
+    """Exact line minima on the grid: the rounded, clamped vertex of each line's quadratic."""
+    p = (y_i * cos_a + y_q * sin_a) / (2 * delta) + 7.5
+    q = (y_q * cos_a - y_i * sin_a) / (2 * delta) + 7.5
+    weight_i, weight_q = c_i * c_i, c_q * c_q
+    cross = (weight_q - weight_i) * cos_a * sin_a
+    row_curve = weight_i * cos_a ** 2 + weight_q * sin_a ** 2
+    column_curve = weight_i * sin_a ** 2 + weight_q * cos_a ** 2
+    slope_row = cross / row_curve if weighted and row_curve else 0.0
+    slope_column = cross / column_curve if weighted and column_curve else 0.0
+    columns = [min(max(math.floor(p + slope_row * (q - v) + 0.5), 0), 15) for v in range(16)]
+    rows = [min(max(math.floor(q + slope_column * (p - u) + 0.5), 0), 15) for u in range(16)]
+    return columns, rows
+
+
+def ideal_strip_misses(rng, trials, weighted=True):
+    """The line rule in exact arithmetic: ideal points, exact rotation, real weighted distances."""
+    delta, cos_a, sin_a, positions, labels = ideal_grid()
     misses = 0
-    for _ in range(trials):
+    for trial in range(trials):
         y_i, y_q = rng.uniform(-2100, 2100), rng.uniform(-2100, 2100)
-        column = min(max(math.floor((y_i * cos_a + y_q * sin_a) / (2 * delta)) + 8, 0), 15)
-        row = min(max(math.floor((y_q * cos_a - y_i * sin_a) / (2 * delta)) + 8, 0), 15)
-        strip = [(u, row) for u in range(16)] + [(column, v) for v in range(16)]
-        distance = {key: (y_i - x_i) ** 2 + (y_q - x_q) ** 2 for key, (x_i, x_q) in positions.items()}
+        if trial % 2:
+            c_i, c_q = EDGE_WEIGHTS[(trial // 2) % len(EDGE_WEIGHTS)]
+        else:
+            c_i, c_q = rng.randrange(256), rng.randrange(256)
+        columns, rows = ideal_lines(y_i, y_q, c_i, c_q, delta, cos_a, sin_a, weighted)
+        lines = [(u, rows[u]) for u in range(16)] + [(columns[v], v) for v in range(16)]
+        distance = {key: c_i * c_i * (y_i - x_i) ** 2 + c_q * c_q * (y_q - x_q) ** 2
+                    for key, (x_i, x_q) in positions.items()}
         for bit in range(8):
             for value in (0, 1):
-                best_strip = min(distance[key] for key in strip if (labels[key] >> bit) & 1 == value)
+                best_lines = min(distance[key] for key in lines if (labels[key] >> bit) & 1 == value)
                 best_full = min(distance[key] for key in labels if (labels[key] >> bit) & 1 == value)
-                misses += best_strip - best_full > 1e-6
+                misses += best_lines - best_full > 1e-6 * (1 + best_full)
     return misses
 
 
-def strip_set_misses(rng, points, table, coef, trials):
-    """The model's strip candidates must be exactly row v0 and column u0 with their own labels."""
-    misses = 0
-    for _ in range(trials):
+def line_misses(rng, points, table, coef, trials):
+    """Per line of the grid, the issued point against the line's least lane distance."""
+    issued_lines = 0
+    missed = 0
+    worst = (0, None)
+    for trial in range(trials):
         y_i, y_q = rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)
-        column, row = model.strip_window(y_i, y_q, *coef)
-        context = context_for(cons.QAM256, True, table, y_i, y_q, 1, 1, coef)
+        if trial % 2:
+            c_i, c_q = EDGE_WEIGHTS[(trial // 2) % len(EDGE_WEIGHTS)]
+        else:
+            c_i, c_q = rng.randrange(256), rng.randrange(256)
+        context = context_for(cons.QAM256, True, table, y_i, y_q, c_i, c_q, coef)
         issued = {candidate[:3] for candidate in model.symbol_candidates(context)}
-        expected = {points[16 * row + u] for u in range(16)} | {points[16 * v + column] for v in range(16)}
-        misses += issued != expected
-    return misses
+
+        def distance(point):
+            return model.lane_distances(y_i, y_q, c_i, c_q, point[0], point[1])[2]
+
+        for line in range(32):
+            members = [points[16 * v + line] for v in range(16)] if line < 16 else \
+                      [points[16 * (line - 16) + u] for u in range(16)]
+            best = min(distance(point) for point in members)
+            chosen = min(distance(point) for point in members if point in issued) \
+                if any(point in issued for point in members) else None
+            issued_lines += 1
+            excess = None if chosen is None else chosen - best
+            if excess is None or excess > 0:
+                missed += 1
+                if excess is None or excess > worst[0]:
+                    worst = (excess if excess is not None else math.inf, (y_i, y_q, c_i, c_q, line))
+    return issued_lines, missed, worst
 
 
 def check_strips(rng, failures):
     points = cons.qam_points(cons.QAM256, True)
     table = table_of(points)
     coef = cons.strip_coefficients()
-    print(f"rotated 256-QAM strips, A = {coef[0]}, B = {coef[1]}")
+    print(f"rotated 256-QAM line search, A = {coef[0]}, B = {coef[1]}")
 
     misses = ideal_strip_misses(rng, 4000)
-    print(f"  exact arithmetic, 4000 uniform points: bit minima missed {misses}")
+    print(f"  exact arithmetic, 4000 uniform points, every second with edge weights: bit minima missed {misses}")
     if misses:
-        failures.append("strip rule misses a bit minimum in exact arithmetic")
-    misses = strip_set_misses(rng, points, table, coef, 4000)
-    print(f"  model candidates against row v0 and column u0 with true labels, 4000 points: mismatches {misses}")
-    if misses:
-        failures.append("model strip candidates are not row v0 and column u0 with their labels")
+        failures.append("line rule misses a bit minimum in exact arithmetic")
+
+    lines, missed, worst = line_misses(rng, points, table, coef, 2000)
+    print(f"  block arithmetic, 2000 uniform points: {missed} of {lines} lines issue a point above the line's "
+          f"least lane distance, largest excess {worst[0]} at (y_I, y_Q, c_I, c_Q, line) = {worst[1]}")
 
     def run(tally, y_i, y_q, c_i, c_q):
         context = context_for(cons.QAM256, True, table, y_i, y_q, c_i, c_q, coef)
@@ -189,17 +236,42 @@ def check_strips(rng, failures):
         erased += any(scaled(reduced, 8, 0))
     print(f"  both weights 0 at all 256 points: nonzero LLRs in {erased}")
     if erased:
-        failures.append("strip search gives a nonzero LLR with both weights 0")
+        failures.append("line search gives a nonzero LLR with both weights 0")
 
-    unequal = Tally("block arithmetic, c_I != c_Q (known miss)", 8)
+    one_erased = Tally("block arithmetic, one component erased (c = 255, 200, 1 against 0)", 8)
+    for x_i, x_q, _ in points:
+        for csi in (255, 200, 1):
+            run(one_erased, x_i, x_q, csi, 0)
+            run(one_erased, x_i, x_q, 0, csi)
+    for _ in range(1500):
+        x_i, x_q, _ = rng.choice(points)
+        csi = rng.randrange(1, 256)
+        y_i, y_q = clip12(x_i + rng.gauss(0, 60)), clip12(x_q + rng.gauss(0, 60))
+        run(one_erased, y_i, y_q, *rng.choice(((csi, 0), (0, csi))))
+    one_erased.report()
+
+    unequal = Tally("block arithmetic, c_I != c_Q", 8)
     for x_i, x_q, _ in points:
         run(unequal, x_i, 0, 200, 0)
         run(unequal, 0, x_q, 0, 200)
+        run(unequal, x_i, x_q, 255, 1)
+        run(unequal, x_i, x_q, 1, 255)
     for _ in range(2000):
         x_i, x_q, _ = rng.choice(points)
         c_i, c_q = rng.randrange(256), rng.randrange(256)
         run(unequal, clip12(x_i + rng.gauss(0, 60)), clip12(x_q + rng.gauss(0, 60)), c_i, c_q)
+    for _ in range(1000):
+        run(unequal, rng.randrange(-2048, 2048), rng.randrange(-2048, 2048), rng.randrange(256), rng.randrange(256))
     unequal.report()
+
+    # Unequal weights may differ from the full search only at near-ties, and by no more than
+    # equal weights do at the same scale.
+    for tally in (one_erased, unequal):
+        for scale in SIGN_SCALES:
+            bound = max(noise_free.worst[scale][0], noisy.worst[scale][0])
+            if tally.worst[scale][0] > bound:
+                failures.append(f"{tally.name}: LLR difference {tally.worst[scale][0]} at scale {scale} "
+                                f"exceeds the equal-weight bound {bound}")
 
     # Sent levels (1, 15), Q erased
     delta = cons.QAM_DELTA[cons.QAM256]
@@ -208,9 +280,11 @@ def check_strips(rng, failures):
     context = context_for(cons.QAM256, True, table, sent_i, 0, 255, 0, coef)
     _, reduced = reduced_minima(context)
     full = full_minima(context, points)
-    print(f"  levels (1, 15) sent, Q erased: y = ({sent_i}, 0), c = (255, 0), window {model.strip_window(sent_i, 0, *coef)}")
-    print(f"    nearest distance: strips {min(reduced[0])}, full search {min(full[0])}")
-    print(f"    LLRs at scale 12: strips {scaled(reduced, 8, 12)}, full search {scaled(full, 8, 12)}")
+    ours, theirs = scaled(reduced, 8, 12), scaled(full, 8, 12)
+    print(f"  levels (1, 15) sent, Q erased: y = ({sent_i}, 0), c = (255, 0)")
+    print(f"    LLRs at scale 12: line search {ours}, full search {theirs}")
+    if ours != theirs:
+        failures.append("levels (1, 15) with Q erased: line search LLRs differ from the full search")
 
 
 # SEPARABLE MODES
@@ -310,22 +384,33 @@ def check_nuc(rng, failures):
 
 
 # DELIBERATE FAULTS FOR --self-test
+def unweighted_reads(context):
+    column, row = model.strip_window(context["y_i"], context["y_q"], context["coef_a"], context["coef_b"])
+    return [([2 * row] * 4, "plain", model.ALL_VALID), ([2 * row + 1] * 4, "plain", model.ALL_VALID),
+            ([2 * (15 - column)] * 4, "turn", model.ALL_VALID),
+            ([2 * (15 - column) + 1] * 4, "turn", model.ALL_VALID)]
+
+
 def break_rules():
     plain_nuc_reads = model.nuc_reads
     plain_turned_label = model.turned_label
     model.nuc_reads = lambda *arguments: [(words, "plain", valid)
                                           for words, _, valid in plain_nuc_reads(*arguments)]
     model.turned_label = lambda label: plain_turned_label(label) ^ 1
+    model.strip_reads = unweighted_reads
+    global ideal_lines
+    weighted_lines = ideal_lines
+    ideal_lines = lambda *arguments: weighted_lines(*arguments[:7], weighted=False)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--self-test", action="store_true",
-                        help="drop the 1024-NUC mirrors and the turned-label sign inversion; the run must fail")
+                        help="drop the 1024-NUC mirrors and the turned-label sign inversion, and choose the rotated 256-QAM lines without the weights; the run must fail")
     parser.add_argument("--seed", type=int, default=2024)
     arguments = parser.parse_args()
     if arguments.self_test:
-        print("self-test: 1024-NUC mirror flags and the turned-label sign inversion removed")
+        print("self-test: 1024-NUC mirror flags and the turned-label sign inversion removed, unweighted strips")
         break_rules()
 
     rng = random.Random(arguments.seed)
