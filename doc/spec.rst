@@ -384,8 +384,9 @@ match.
 The script fails when one of these holds no longer.
 
 * The line rule misses a bit minimum in exact arithmetic.
-* With one component erased or unequal weights, the line search differs from
-  the full search at scale 9 or 12 by more than it does with equal weights.
+* The line search differs from the full search by more than 2 LSB at scale 9
+  or 1 LSB at scale 12, or with one component erased or unequal weights by
+  more than it does with equal weights at the same scale.
 * The sent levels (1, 15) with Q erased (y = (7, 0), c = (255, 0)) do not give
   the full search's LLRs.
 * Both weights 0 give a nonzero LLR.

@@ -264,8 +264,13 @@ def check_strips(rng, failures):
         run(unequal, rng.randrange(-2048, 2048), rng.randrange(-2048, 2048), rng.randrange(256), rng.randrange(256))
     unequal.report()
 
-    # Unequal weights may differ from the full search only at near-ties, and by no more than
-    # equal weights do at the same scale.
+    # Near-ties split by at most 2 LSB at scale 9 and 1 at scale 12, and unequal weights by no
+    # more than equal weights at the same scale.
+    for tally in (noise_free, noisy, one_erased, unequal):
+        for scale, limit in zip(SIGN_SCALES, (2, 1)):
+            if tally.worst[scale][0] > limit:
+                failures.append(f"{tally.name}: LLR difference {tally.worst[scale][0]} at scale {scale} "
+                                f"exceeds {limit}")
     for tally in (one_erased, unequal):
         for scale in SIGN_SCALES:
             bound = max(noise_free.worst[scale][0], noisy.worst[scale][0])
