@@ -6,7 +6,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include flow/backend.mk
 
-.PHONY: test proof cases check-cases ci early signoff clean scan-shift x-after-reset picture check-liberty
+.PHONY: test proof cases check-cases ci early signoff clean scan-shift x-after-reset picture check-liberty unit-sizes
 
 # MODEL AND CASES
 proof:
@@ -68,3 +68,27 @@ signoff: $(FLOW_DIR)/6_final.gds views
 
 clean:
 	rm -rf build/*
+
+# SIZE BY UNIT
+# Every unit under the top synthesized as its own module with the flow's settings, beside the
+# flat netlist of the flow. The settings come from a vars.tcl that ORFS writes into our own folder.
+UNIT_SIZES_DIR ?= build/unit_sizes
+UNIT_SIZES_FLAT ?= $(FLOW_DIR)/1_synth.v
+UNIT_SIZES_VARS = $(UNIT_SIZES_DIR)/orfs/objects/ihp-sg13g2/sittang_demap/base/vars.tcl
+
+unit-sizes: $(UNIT_SIZES_FLAT)
+	mkdir -p $(UNIT_SIZES_DIR)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(UNIT_SIZES_DIR)/orfs vars > $(UNIT_SIZES_DIR)/vars.log
+	UNIT_SIZES_VARS=$(UNIT_SIZES_VARS) UNIT_SIZES_DIR=$(UNIT_SIZES_DIR) UNIT_SIZES_FLAT=$(UNIT_SIZES_FLAT) \
+	  yosys -c scripts/unit_sizes.tcl > $(UNIT_SIZES_DIR)/yosys.log 2>&1 || { tail -20 $(UNIT_SIZES_DIR)/yosys.log; exit 1; }
+	$(PYTHON) scripts/unit_sizes.py $(UNIT_SIZES_DIR) $(UNIT_SIZES_FLAT) $(FLOW_RTL) > $(UNIT_SIZES_DIR)/unit_sizes.txt
+	cat $(UNIT_SIZES_DIR)/unit_sizes.txt
+
+# HAND-OFF
+# views/ keeps the abstract and the three models of the last hand-off, and signoff's rebuilt check
+# holds them equal to the build. After a new final run, refresh them here and commit them.
+.PHONY: update-views
+
+update-views: views
+	mkdir -p views
+	cp $(FLOW_VIEWS)/sittang_demap.lef $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/sittang_demap_$(corner).lib) views/

@@ -3,78 +3,336 @@ Integration notes
 
 Sittang-DEMAP is delivered as one hard macro, ``sittang_demap``, with one clock, one reset and
 one supply pair. The chip places four instances in one column, one per RF channel, with the
-time deinterleavers to the west and the LDPC decoders to the east. These notes list what the
+time deinterleavers to the west and the LDPC decoders to the east. These notes give what the
 chip must do so that the instances work as the specification says.
 
-Placement
----------
+Figures marked route-5 come from the current database, run route-5 (commit 6990d86), and its
+views as ``make views`` writes them today. The design will still change, so each of them is
+taken again from the final run. Cells that say *final run* are filled in from that run's
+records and are empty until then.
 
-* Instances abut north to south with R0 orientation only. The status and scan pins on the
-  north edge sit at exactly the x of their partners on the south edge, so an instance's
-  ``status_out`` and ``scan_out`` meet the ``status_in`` and ``scan_in`` of the instance below
-  by abutment.
-* The south-east notch (30% of the width by 35% of the height) is left for the channel's
-  L1-signalling decoder. The macro has no pins, wires or cells there.
-* West and east pin offsets are the same in every instance. The pin order is
-  ``flow/pin_order.cfg``.
+Placement and abutment
+----------------------
 
-Clock and reset
----------------
+The block is an L. Its bounding box is 1,868.64 x 1,168.02 um, and the notch at the south-east
+corner is 560.64 x 412.02 um, from x = 1,308.00 um to the east edge and from the south edge to
+y = 412.02 um in the block's own coordinates.
 
-* ``clk`` enters on the west edge, level with the middle of the logic band. The chip's tree
-  must allow for the block's own insertion delay, which the Liberty views carry.
-* ``rst_n`` may assert at any time. It is released inside the block through a two-stage
-  synchronizer, and reset of one instance does not disturb the status chain through it: the
-  twelve pass-through bits keep running and only the instance's own four bits clear.
-* ``scan_en`` and ``test_mode`` must be 0 in operation. In scan shift they are 1, ``rst_n`` is
-  1 and the clock runs at 25 MHz at most.
+* Instances are placed R0 only, in one column at the same x, with a pitch of exactly
+  1,168.02 um. The column is 4,672.08 um tall.
+* The block's tracks run every 0.48 um across and every 0.42 um up, and the bounding box is a
+  whole number of both (3,893 and 2,781). An instance origin on that grid keeps every pin on a
+  track.
+* The south edge of one instance abuts the north edge of the instance below. The ``status_out``
+  and ``scan_out`` pins on the south edge sit at exactly the x of the ``status_in`` and
+  ``scan_in`` pins on the north edge, so they meet the next instance's inputs by abutment and
+  need no routing.
+* Of the top instance, ``status_in`` and ``scan_in`` come from the chip. Of the bottom
+  instance, ``status_out`` goes to the demodulator controller and ``scan_out`` to the chip's
+  scan outputs. ``status_in`` of the top instance never reaches the controller, because each
+  instance drops the top four bits, and it should be tied to 0.
+* The eight scan chains of the four instances join into eight chains of 2,668 or 2,672 flops
+  (667 or 668 per instance).
+
+Notch
+~~~~~
+
+The notch holds the channel's L1-signalling decoder. The block has no cell, wire, pin or
+obstruction there, and ``make check-floorplan`` and ``make check-pins`` both hold it to that.
+The LEF abstract gives the L as two rectangles on the overlap layer and on every obstructed
+layer, but its ``SIZE`` is the bounding box. A tool that checks overlaps by ``SIZE`` alone
+reports the decoder as overlapping the block, and must be told to use the overlap layer or
+have that report waived.
+
+Pins
+----
+
+The pin order is ``flow/pin_order.cfg``, and ``make views`` copies it among the views. West and
+east pins run south to north on Metal3 at a pitch of 1.68 um, north and south pins west to east
+on Metal2 at 2.4 um. Every pin shape is 0.2 um wide and reaches 1 um into the block. West and
+east offsets are the same in every instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Where (route-5)
+   * - west
+     - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tready``
+     - centred at y = 276.8 um, in the south arm
+   * - west
+     - ``clk``
+     - y = 790.0 um, middle of the logic band
+   * - west
+     - ``rst_n``, ``scan_en``, ``test_mode``
+     - centred at y = 750.1 um, 40 um below ``clk``
+   * - east
+     - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``, ``m_axis_tready``
+     - centred at y = 790.0 um, above the notch
+   * - north
+     - ``status_in``, ``scan_in``
+     - centred at x = 934.3 um, in the gap between the banks
+   * - south
+     - ``status_out``, ``scan_out``
+     - the same x as on the north edge
+
+Clock
+-----
+
+``clk`` drives a tree inside the block, and the chip sees only the pin. Every port budget of
+the block counts from the mean clock arrival at the block's registers, not from the pin. The
+chip's tree must therefore reach each instance's ``clk`` pin earlier than its own registers by
+the block's insertion delay, so that the chip's launching and capturing registers line up with
+the block's mean. The Liberty models carry the insertion delay (``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk``), and every arc of a model counts from the pin, so the chip's
+timing with the models is exact once the tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Route-5
+     - Final run
+   * - Insertion delay, latest register or SRAM, slow corner
+     - 2.7 ns
+     - 2.414 ns (``make check-clock``)
+     -
+   * - Register latency, slow corner
+     -
+     - 1.839 to 2.414 ns, mean 2.021 ns
+     -
+   * - Mean latency as sign-off measures it, slow, typical, fast
+     -
+     - 1.924, 1.243, 0.868 ns
+     -
+   * - Spread of the registers at ports, slow corner
+     - 0.5 ns
+     - 0.418 ns
+     -
+
+The status and scan chains cross from one instance to the next with no wire between them. Each
+end of the crossing may take 3.34 ns inside its block (the period less 3.6 ns outside and the
+setup uncertainty), so the two ends together may take 6.68 ns of the 6.94 ns that the period
+allows after one setup uncertainty. The skew between the ``clk`` pins of neighbouring instances
+must therefore stay within 0.26 ns, and the chip must time the crossing for hold at the fast
+corner with the models in place.
+
+Reset and test mode
+-------------------
+
+* ``rst_n`` is active low and may assert at any time, without a clock. The block releases it
+  through its own two-stage synchronizer, so the chip needs no synchronizer of its own and may
+  reset each instance alone.
+* While an instance is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low and its own
+  four status bits are 0. The twelve status bits passing through keep running, so a reset of
+  one instance does not disturb the chain.
+* In operation ``scan_en`` and ``test_mode`` must be 0 and stay there. The functional mode is
+  timed only with both at 0.
+* For scan shift, ``scan_en``, ``test_mode`` and ``rst_n`` are held at 1 and the clock runs at
+  25 MHz at most. ``test_mode`` bypasses the reset synchronizer and selects the SRAM test path.
+  No other test mode is timed.
 
 Port budgets
 ------------
 
 The chip side of each interface may use the budget below, counted from the mean clock arrival
-at the block's registers. The block meets the rest of the period inside.
+at the block's registers. The block meets the rest of the period inside, with 0.2 ns of setup
+uncertainty and 5% on-chip variation.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Ports
-     - Outside budget
+     - Outside, functional
+     - Outside, shift
+     - Load on outputs
    * - Cell input
-     - ``s_axis_*``
+     - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tready``
      - 2.9 ns
+     - 16 ns
+     - 30 fF
    * - LLR output
-     - ``m_axis_*``
+     - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``, ``m_axis_tready``
      - 3.2 ns
+     - 16 ns
+     - 30 fF
    * - Status chain
      - ``status_in``, ``status_out``
      - 3.6 ns
-   * - Test controls and reset
-     - ``scan_en``, ``test_mode``, ``rst_n``, ``scan_in``, ``scan_out``
-     - 3.6 ns (16 ns in shift)
+     - 16 ns
+     - 10 fF
+   * - Reset and test controls
+     - ``rst_n``, ``scan_en``, ``test_mode``
+     - 3.6 ns
+     - 16 ns
+     -
+   * - Scan chains
+     - ``scan_in``, ``scan_out``
+     - 3.6 ns
+     - 16 ns
+     - 10 fF
+
+Every input was timed with an ``sg13g2_buf_4`` driving it. The minimum delay outside is 0 ns on
+every port.
 
 Supply
 ------
 
-* VDD and VSS are TopMetal1 stripes, 2.2 um wide every 75.6 um. The chip joins them from
-  TopMetal2, which the block leaves free.
-* The block's static IR-drop limit is 3% per rail, measured from its TopMetal1 pins. The chip's
-  own drop down to those pins adds to it, so the chip must keep its share within its own
-  budget.
+``VDD`` and ``VSS`` are the block's only supply pins. Each is a set of TopMetal1 stripes,
+2.2 um wide with one stripe of each net every 75.6 um (24 for ``VDD`` and 25 for ``VSS``), running
+north to south over the core. Above the notch the stripes start at y = 413.66 um. The chip
+drops its TopMetal2 grid onto every stripe with TopVia2 arrays. TopMetal2 is free over the whole
+block, and the block uses nothing above TopMetal1.
+
+The static IR drop adds up from the chip's bumps down to the block's cells. We take 1% of the
+supply for the block, measured from its TopMetal1 pins, and leave 2% for the chip's grid down
+to those pins, within the 3% per rail of the specification. Sign-off measures the block's own
+part with every stripe held at the ideal supply, so the chip must connect every stripe to get
+the figure below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, typical corner, sustained workload
+     - Share
+     - Route-5
+     - Final run
+   * - Static drop, ``VSS``
+     - 1%
+     - 0.156% (1.87 mV)
+     -
+   * - Static drop, ``VDD``
+     - 1%
+     - 0.139% (1.67 mV)
+     -
+   * - Power of one instance
+     -
+     - 63.9 mW
+     -
 
 Views
 -----
 
-The hand-off views are the GDS, the LEF abstract, the netlist, SPEF per corner, the SDC files,
-and Liberty models at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C)
-corners, each written in a session of its own. The kit's SRAM views are referenced by name and
-not shipped. ``make views`` writes them under ``build/flow/views``.
+``make views`` writes the views from the signed-off database into ``build/flow/views``. Each
+Liberty model is written in a session that has only its own corner loaded, because with several
+corners loaded the fast model takes the slow clock to output and hides hold misses at the chip.
+The LEF abstract and the three models are also committed in ``views/``, with a first line that
+names the target. ``make update-views`` copies them from the build, and sign-off's rebuilt check
+holds the committed copies equal to the build. The kit's SRAM views are referenced by name and
+not shipped.
 
-The setup and hold values of the input pins already contain the block's 5% on-chip variation,
-because ``write_timing_model`` leaves it out of constraint arcs. The clock-to-output arcs do not
-contain it, since the chip derates them as cell delays. A chip that uses a derate other than 5%
-must have the views written again with its value. The models have no minimum pulse width arcs,
-their input constraints ignore the input slew, and the hold figures at the outputs come from the
-late arrivals (under 2 ps optimistic on run route-5). ``make check-liberty`` compares the models
-with the extracted block at every corner (worst difference 3 ps on run route-5).
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner or mode
+     - Leaves out
+   * - ``sittang_demap.gds``
+     -
+     - metal fill and seal ring, which the chip adds
+   * - ``sittang_demap.lef``
+     -
+     - antenna figures, and every shape under the obstructions
+   * - ``sittang_demap.v``
+     -
+     - supply connections and fill cells
+   * - ``sittang_demap_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - slow, typical, fast
+     - corner-specific resistance (the capacitance is scaled)
+   * - ``sittang_demap_func.sdc``, ``_shift.sdc``
+     - functional, scan shift
+     - nothing for the block, but they name one of its registers
+   * - ``sittang_demap_slow.lib``
+     - 1.08 V, 125 C
+     - see below
+   * - ``sittang_demap_typ.lib``
+     - 1.20 V, 25 C
+     - see below
+   * - ``sittang_demap_fast.lib``
+     - 1.32 V, -40 C
+     - see below
+   * - ``pin_order.cfg``
+     -
+     -
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the L, and puts the L on the overlap
+layer. It has no shape on TopMetal2 and none in the notch. The pin shapes are those of the GDS.
+The kit's extraction rules are nominal, so the SPEF files are one extraction with the
+capacitance scaled up by 12% for the slow corner and down by 12% for the fast one.
+
+The SDC files are written out by OpenSTA on the routed block with the slow corner's parasitics.
+Each port budget in them names the register nearest the mean clock arrival, as found on this
+database, so they serve timing of the block's own netlist and SPEF and not the chip.
+
+The Liberty models are timing models of the functional mode, for the chip's timing:
+
+* They have no power figures and no ``pg_pin`` groups. ``VDD`` and ``VSS`` appear as signal
+  inputs without arcs.
+* ``scan_en`` and ``test_mode`` have no arcs, because the functional mode holds them at 0. The
+  shift mode is timed on the block itself.
+* The setup and hold values of the inputs contain the block's 5% on-chip variation, because
+  ``write_timing_model`` leaves it out of constraint arcs. The clock to output arcs do not, since
+  the chip derates them as cell delays. A chip that uses a derate other than 5% must have the
+  views written again with its value.
+* Setup and hold values ignore the input slew, and there are no minimum pulse width arcs. The
+  hold figures at the outputs come from the late arrivals, which reads them slightly
+  optimistic.
+
+``make check-liberty`` holds each model to the routed block with its corner's SPEF. For every
+port, the model's worst setup and hold slack must lie within 3% of the figure that the model
+states for that path or 50 ps, whichever is larger. That figure is the clock to output delay of
+an output, and the setup or hold time of an input against ``clk``. The model's clock latencies
+are held to the same rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst difference, route-5
+     - Where (limit)
+     - Final run
+   * - slow
+     - 3 ps
+     - ``scan_out[4]`` setup (99 ps)
+     -
+   * - typical
+     - 2 ps
+     - ``scan_out[4]`` setup (62 ps)
+     -
+   * - fast
+     - 2 ps
+     - ``scan_out[4]`` setup (50 ps)
+     -
+
+``make check-pins`` holds the abstract to the pin order and to the GDS. It checks that every
+pin of the order is in the abstract on its edge, in order, and that nothing else is. It checks
+that each north pin is at exactly the x of its south partner and that ``VDD`` and ``VSS`` are on
+TopMetal1 only. It checks that every pin shape of the abstract is a pin shape of the GDS with
+its label and the reverse, and that ``SIZE`` is the bounding box of the GDS outline. It checks
+that the overlap layer and Metal1 to Metal5 and TopMetal1 are obstructed over the outline and
+nowhere else, that neither the abstract nor the GDS has anything on TopMetal2, and that no pin,
+obstruction or shape of the GDS top cell lies in the notch. It does not cover:
+
+* shapes inside the standard cells and SRAMs in the notch check, which ``make check-floorplan``
+  covers on the database by their placed boxes,
+* whether the chip's router can reach each pin from outside the block, which only a chip run
+  shows,
+* the abutment of two instances, which no DRC or LVS run has seen yet,
+* antenna figures, which the abstract does not carry. Each input has a diode at its first gate
+  instead.
+
+Known limits
+------------
+
+* The block is not signed off as a whole. Two items stay open in ``signoff/pending``: the
+  weighted strips of rotated 256-QAM and the cell count against the estimate.
+* No chip-level run has placed four instances, so abutment, the notch and the supply hook-up are
+  checked on one instance only.
+* The abstract's ``SIZE`` is the bounding box, and tools that ignore the overlap layer see the
+  notch as taken.
+* The IR-drop figure assumes that every TopMetal1 stripe is fed.
+* The Liberty models hold the functional mode at one derate, as listed above.
+* The SDC files name a register of this database and are written again with every run.

@@ -38,7 +38,7 @@ export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 CLOCK_INSERTION_LIMIT = 2.7
 PORT_SKEW_LIMIT = 0.5
 
-.PHONY: 4_cts 5_route 5_eco 6_final gds views check-clock check-pins
+.PHONY: 4_cts 5_route 5_eco 6_final gds views check-clock check-pins worst-paths
 
 4_cts: $(FLOW_DIR)/4_cts.odb
 5_route: $(FLOW_DIR)/5_route.odb
@@ -94,13 +94,35 @@ $(FLOW_DIR)/6_final.gds: $(call stamps,$(FLOW_DIR)/6_final.def) $(KLAYOUT_TECH) 
 	@if grep -i "warn\|error" $(FLOW_LOGS)/6_gds.log | grep -v "Matches GDS_ALLOW_EMPTY"; then rm -f $@; exit 1; fi
 
 # HAND-OFF VIEWS
-# Each corner's Liberty comes from a session that has only that corner loaded.
+# Each corner's Liberty comes from a session that has only that corner loaded, and the slow one writes
+# the abstract as well. The mode SDC files are written against the slow corner's parasitics.
+VIEW_MODES = func shift
+
+views: $(FLOW_VIEWS)/sittang_demap.gds $(FLOW_VIEWS)/sittang_demap.v $(FLOW_VIEWS)/pin_order.cfg \
+  $(foreach mode,$(VIEW_MODES),$(FLOW_VIEWS)/sittang_demap_$(mode).sdc)
+
+$(FLOW_VIEWS)/sittang_demap.gds: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_VIEWS)/sittang_demap.v: $(FLOW_DIR)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_VIEWS)/pin_order.cfg: flow/pin_order.cfg
+	mkdir -p $(@D)
+	cp $< $@
+
 $(FLOW_VIEWS)/sittang_demap.lef: $(FLOW_VIEWS)/sittang_demap_slow.lib
 
 $(FLOW_VIEWS)/sittang_demap_%.lib: $(call stamps,$(FLOW_DIR)/6_final.odb flow/views.tcl $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
-	mkdir -p $(FLOW_VIEWS)/constraints
-	cp constraints/*.sdc $(FLOW_VIEWS)/constraints/
+	mkdir -p $(FLOW_VIEWS)
 	STAGE_INPUT=$(FLOW_DIR)/6_final.odb VIEW_CORNER=$* VIEW_DIR=$(FLOW_VIEWS) $(if $(filter slow,$*),VIEW_LEF=$(FLOW_VIEWS)/sittang_demap.lef) \
+	  $(STAGE) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/views_$*.log; rm -f $@; exit 1; }
+
+$(FLOW_VIEWS)/sittang_demap_%.sdc: $(FLOW_VIEWS)/sittang_demap_slow.lib
+	STAGE_INPUT=$(FLOW_DIR)/6_final.odb VIEW_CORNER=slow VIEW_MODE=$* VIEW_DIR=$(FLOW_VIEWS) \
 	  $(STAGE) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/views_$*.log; rm -f $@; exit 1; }
 
@@ -110,5 +132,16 @@ check-clock: $(FLOW_DIR)/6_final.odb $(FLOW_VIEWS)/sittang_demap_slow.lib
 	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) PORT_SKEW_LIMIT=$(PORT_SKEW_LIMIT) \
 	  openroad -no_init -exit scripts/check_clock.tcl
 
-check-pins: $(FLOW_VIEWS)/sittang_demap.lef
-	$(PYTHON) scripts/check_pins.py $< flow/pin_order.cfg
+# The layout's layer numbers come from the kit's stream map.
+check-pins: $(FLOW_VIEWS)/sittang_demap.lef $(FLOW_VIEWS)/pin_order.cfg $(FLOW_VIEWS)/sittang_demap.gds
+	$(PYTHON) scripts/check_pins.py $^ $(PLATFORM_HOME)/sg13g2.map
+
+# WORST PATHS
+# The five worst setup paths at the slow corner and hold paths at the fast corner of the
+# functional mode, one corner per session, with the views' extraction.
+worst-paths: $(FLOW_DIR)/6_final.odb $(FLOW_VIEWS)/sittang_demap_slow.lib $(FLOW_VIEWS)/sittang_demap_fast.lib
+	STAGE_INPUT=$< WORST_CORNER=slow WORST_CHECK=setup WORST_SPEF=$(FLOW_VIEWS)/sittang_demap_slow.spef \
+	  WORST_SDC=constraints/sittang_demap_func.sdc openroad -no_init -exit scripts/worst_paths.tcl > $(FLOW_LOGS)/worst_setup_slow.txt
+	STAGE_INPUT=$< WORST_CORNER=fast WORST_CHECK=hold WORST_SPEF=$(FLOW_VIEWS)/sittang_demap_fast.spef \
+	  WORST_SDC=constraints/sittang_demap_func.sdc openroad -no_init -exit scripts/worst_paths.tcl > $(FLOW_LOGS)/worst_hold_fast.txt
+	grep -A5 "^#   start" $(FLOW_LOGS)/worst_setup_slow.txt $(FLOW_LOGS)/worst_hold_fast.txt

@@ -34,7 +34,10 @@ proc read_constraints {sdc} {
 
 # PORT TABLE
 # One line for each port and check: the worst slack, the port time (input arrival or output
-# required time) and the delay inside the block, in ns, or none for a port without a timed path.
+# required time) and the figure that the model states for that path, in ns, or none for a port
+# without a timed path. For an output the figure is the clock to output delay. For an input it is
+# the setup or hold time at the port against the clock at clk, which is the data delay inside the
+# block and the check's own margin, less (for hold, minus) the clock latency of the capturing pin.
 proc write_table {path} {
   set table [open $path.new w]
   puts $table "# written by scripts/check_liberty.tcl, $::env(CHECK_SESSION) view at the $::env(CHECK_CORNER) corner"
@@ -70,12 +73,19 @@ proc write_table {path} {
       set arrival [$worst data_arrival_time]
       if {$direction eq "input"} {
         set port_time [[[$worst path] start_path] arrival]
-        set inside [expr {$arrival - $port_time + [$worst target_clk_delay]}]
+        set inside [expr {$arrival - $port_time}]
+        if {![$worst is_check]} {
+          set figure $inside
+        } elseif {$check eq "setup"} {
+          set figure [expr {$inside + [$worst margin] - [$worst target_clk_delay]}]
+        } else {
+          set figure [expr {[$worst target_clk_delay] + [$worst margin] - $inside}]
+        }
       } else {
         set port_time [$worst data_required_time]
-        set inside $arrival
+        set figure $arrival
       }
-      puts $table [list check $name $check [ns [$worst slack]] [ns $port_time] [ns $inside]]
+      puts $table [list check $name $check [ns [$worst slack]] [ns $port_time] [ns $figure]]
     }
   }
 
@@ -199,13 +209,12 @@ proc read_table {path} {
 
 # TOLERANCE
 # For every port but the clock, and for setup and for hold, the model's worst slack at the flat
-# view's port times must lie within max(50 ps, 3% of D) of the flat worst slack. D is the delay
-# inside the block on the flat worst path: for an output, the data arrival at the port counted from
-# the clock edge at clk, and for an input, the delay from the port to the capturing pin plus the
-# clock latency of that pin. The model's clock tree figures are held to the same rule, with D the
-# flat latency.
-proc limit {inside} {
-  return [expr {max(0.050, 0.03 * abs($inside))}]
+# view's port times must lie within max(50 ps, 3% of F) of the flat worst slack, F being the flat
+# figure of the port table. A slack moves by exactly what the model's arc or constraint is off, so
+# the rule holds the model's own figure to 3%. The model's clock tree figures are held to the same
+# rule, with F the flat latency.
+proc limit {figure} {
+  return [expr {max(0.050, 0.03 * abs($figure))}]
 }
 
 proc run_session {tool session corner} {
@@ -311,13 +320,13 @@ foreach corner $corners {
       lappend misses "$name $check is timed in one view only (flat [lindex $flat 0], model [lindex $model 0])"
       continue
     }
-    lassign $flat flat_slack flat_time inside
+    lassign $flat flat_slack flat_time figure
     lassign $model model_slack model_time
     set input [expr {[lindex [dict get $flat_ports $name] 0] eq "input"}]
     set sign [expr {($input == ($check eq "setup")) ? 1 : -1}]
     set shifted [expr {$model_slack + $sign * ($model_time - $flat_time)}]
     set difference [expr {$shifted - $flat_slack}]
-    set allowed [limit $inside]
+    set allowed [limit $figure]
     incr compared
     dict set compared_ports $name 1
     set text [format "%s %s: flat %.3f ns, model %.3f ns, difference %.0f ps, limit %.0f ps" \

@@ -57,3 +57,71 @@ reason = "the status chain shifts by four bits per instance, so the top four bit
 # above 10,000 cells as well, and each run prints that they were not run.
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# The abstract and the models are committed in views/, and make update-views refreshes them.
+[[rebuilt]]
+committed = "views/sittang_demap.lef"
+built = "build/flow/views/sittang_demap.lef"
+
+[[rebuilt]]
+committed = "views/sittang_demap_*.lib"
+built = "build/flow/views/sittang_demap_*.lib"
+
+# OWN CHECKS
+# Each fault is planted in a copy of the project and its build. The commands name the scripts and
+# built files directly, because make would rebuild a stage whose stamp moved in the copy.
+[[fault]]
+patch = "tests/faults/nuc_mirror_flag.patch"
+command = "python3 model/search_proof.py"
+says = "SEARCH PROOF FAIL"
+
+[[fault]]
+patch = "tests/faults/output_valid_reset.patch"
+command = "python3 scripts/x_after_reset.py"
+says = "x_after_reset: FAIL"
+
+[[fault]]
+name = "split_spef_net"
+build = "python3 tests/faults/split_spef_net.py build/flow/views/sittang_demap_slow.spef"
+command = "python3 scripts/check_spef_nets.py build/flow/views/sittang_demap_slow.spef"
+says = "check_spef_nets: FAIL"
+needs = ["build/flow/views/sittang_demap_slow.spef"]
+
+[[fault]]
+name = "shift_south_pin"
+build = "python3 tests/faults/shift_south_pin.py build/flow/views/sittang_demap.lef"
+command = "python3 scripts/check_pins.py build/flow/views/sittang_demap.lef build/flow/views/pin_order.cfg build/flow/views/sittang_demap.gds $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map"
+says = "FAIL: 24 north pins above their south partners"
+needs = ["build/flow/views/sittang_demap.gds"]
+
+[[fault]]
+name = "cell_in_notch"
+build = "openroad -no_init -exit tests/faults/cell_in_notch.tcl"
+command = "env STAGE_INPUT=build/flow/3_place.odb FLOW_VARS=build/flow/orfs/objects/ihp-sg13g2/sittang_demap/base/vars.tcl openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "FAIL: no instance in the notch"
+needs = ["build/flow/3_place.odb"]
+
+[[fault]]
+name = "inverted_scan_link"
+build = "openroad -no_init -exit tests/faults/inverted_scan_link.tcl"
+command = "python3 scripts/scan_shift.py build/flow/3_place.odb"
+says = "shift simulation did not pass"
+needs = ["build/flow/3_place.odb"]
+release = true
+
+[[fault]]
+name = "weak_clock_root"
+build = "openroad -no_init -exit tests/faults/weak_clock_root.tcl"
+command = "env STAGE_INPUT=build/flow/6_final.odb CHECK_SPEF=build/flow/views/sittang_demap_slow.spef CHECK_SDC=constraints/sittang_demap_func.sdc CLOCK_INSERTION_LIMIT=2.7 PORT_SKEW_LIMIT=0.5 FLOW_VARS=build/flow/orfs/objects/ihp-sg13g2/sittang_demap/base/vars.tcl openroad -no_init -exit scripts/check_clock.tcl"
+says = "FAIL: insertion delay"
+needs = ["build/flow/6_final.odb", "build/flow/views/sittang_demap_slow.spef"]
+release = true
+
+[[fault]]
+name = "late_output_arc"
+build = "python3 tests/faults/late_output_arc.py build/flow/views/sittang_demap_fast.lib"
+command = "env CHECK_CORNERS=fast STAGE_INPUT=build/flow/6_final.odb CHECK_VIEWS=build/flow/views FLOW_VARS=build/flow/orfs/objects/ihp-sg13g2/sittang_demap/base/vars.tcl FLOW_THREADS=4 openroad -no_init -exit scripts/check_liberty.tcl"
+says = "miss: m_axis_tvalid"
+needs = ["build/flow/6_final.odb", "build/flow/views/sittang_demap_fast.spef"]
+release = true
