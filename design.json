@@ -11,6 +11,7 @@
     "rtl/demap_cell_buffer.sv",
     "rtl/demap_config.sv",
     "rtl/demap_point_table.sv",
+    "rtl/demap_line_search.sv",
     "rtl/demap_transform.sv",
     "rtl/demap_candidates.sv",
     "rtl/demap_lane.sv",
@@ -54,7 +55,8 @@
       "+test=workload",
       "+test=nuc",
       "+test=strips",
-      "+test=drain"
+      "+test=drain",
+      "+test=weighted"
     ]
   },
   "spec": "doc/spec.rst",

@@ -55,7 +55,36 @@ Runs
      - Case ``strips``
    * - ``+test=drain``
      - Case ``modes`` with the pipeline idle before sampled symbols of each
-       search, and a bound on the cycles from acceptance to output
+       search, and a bound on the cycles from acceptance to output (16
+       cycles to the first read, 32 for rotated 256-QAM, which finds its
+       line slopes first)
+   * - ``+test=weighted``
+     - Case ``weighted``, then case ``rotated_workload`` from reset, which
+       prints ``FIGURE rotated_cell_cycles`` and fails above 16
+
+The rotated 256-QAM line search depends on both Q-delay weights, and the
+``strips`` case gives every symbol equal weights, so it would pass the
+unweighted strips as well. The ``weighted`` case covers the weights on their
+own:
+
+* runs of cells whose CSI alternates so that symbols have Q erased, I erased,
+  both erased, 255 against 1 and 200 against 0
+* the sent levels (1, 15) with Q erased, y = (7, 0) and c = (255, 0), where
+  the unweighted strips give -12 for bits 0 and 1 at scale 12 and the line
+  search gives 0
+* points midway between neighbouring columns and rows, where one bit's two
+  minima come from neighbouring lines
+* random weights, a third of them 0, 1 or 255
+* short blocks whose first and last cells have different CSI, so that the
+  last symbol, which pairs the last cell's I and CSI with the first cell's Q
+  and CSI, has Q erased, I erased or both
+
+Scales of 8 to 14 keep most LLRs of the heavily weighted symbols below
+saturation. The ``rotated_workload`` case holds four back-to-back blocks of 48
+rotated 256-QAM cells with a fresh CSI in every cell, and the bench takes the
+cycles per symbol from its first to its last output beat. On the RTL with the
+unweighted strips the run reports 223 mismatching beats, 200 of them in
+``weighted``, which is the count the reference model gives for that rule.
 
 The set reload case loads a QPSK set into set 1 and leaves set 0 cleared. Two
 64-QAM symbols of set 0 keep the candidate generator busy for 32 cycles while a

@@ -13,7 +13,7 @@ import demap_model as model
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 # Issue cycles per symbol by LLR count; 8 LLRs is the rotated 256-QAM figure.
-CYCLES_PER_SYMBOL = {2: 2, 4: 4, 6: 16, 8: 8, 10: 16, 12: 16}
+CYCLES_PER_SYMBOL = {2: 2, 4: 4, 6: 16, 8: 16, 10: 16, 12: 16}
 CYCLE_LIMIT = 60000
 
 
@@ -222,6 +222,101 @@ def case_strips(rng):
     return beats
 
 
+# Cell n weights the I of symbol n and the Q of symbol n - 1, and cell 0 the Q of the
+# block's last symbol, so a run of cell CSI values gives the pairs (csi[n], csi[n + 1]).
+def weighted_symbols(rng, points, csi_run, first=None):
+    symbols = []
+    for index, csi in enumerate(csi_run):
+        kind = index % 6
+        if kind == 0:
+            y_i, y_q, _ = rng.choice(points)
+        elif kind in (1, 2):
+            y_i, y_q = noisy_point(rng, points, rng.choice((20, 80, 250)))
+        elif kind == 3:
+            y_i, y_q = rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)
+        elif kind == 4:
+            y_i, y_q = (0, rng.randrange(-2048, 2048)) if rng.random() < 0.5 else (rng.randrange(-2048, 2048), 0)
+        else:
+            y_i, y_q = rng.choice(((-2048, -2048), (2047, 2047), (-2048, 2047), (2047, -2048), (0, 0)))
+        symbols.append((y_i, y_q, csi))
+    if first is not None:
+        symbols[0] = first + (csi_run[0],)
+    return symbols
+
+
+def case_weighted(rng):
+    points = cons.qam_points(QAM256, True)
+    beats = load_beats(QAM256, True, scale=12)
+
+    # Sent levels (1, 15) with Q erased, where the unweighted strips miss the nearest point
+    sent_i = points[16 * 15 + 8][0]
+    review = (sent_i, 0)
+
+    # Runs of one component erased, both erased, 255 against 1 and 200 against 0
+    runs = [
+        (14, [255, 0] * 24),
+        (13, [200, 0, 0] * 12),
+        (14, [255, 1] * 18),
+        (11, [0, 255, 255, 0, 0, 1, 1, 200] * 4),
+    ]
+    for block_scale, csi_run in runs:
+        beats += scale(block_scale)
+        beats += block_beats(weighted_symbols(rng, points, csi_run, first=review), True)
+
+    # Midpoints between neighbouring columns and between neighbouring rows. One bit's two
+    # minima then come from neighbouring lines, so its LLR moves with the point either line picks.
+    chain = [255, 0, 255, 16, 0, 200, 64, 255, 1, 128, 0, 0, 40, 255, 230, 1]
+    symbols = []
+    for line in range(15):
+        for other in ((7 * line + 3) % 16, (5 * line + 11) % 16):
+            for first, second in ((16 * other + line, 16 * other + line + 1),
+                                  (16 * line + other, 16 * (line + 1) + other)):
+                y_i = (points[first][0] + points[second][0]) // 2 + rng.randrange(-8, 9)
+                y_q = (points[first][1] + points[second][1]) // 2 + rng.randrange(-8, 9)
+                symbols.append((y_i, y_q, chain[len(symbols) % len(chain)]))
+    for block_scale, half in ((13, symbols[:30]), (9, symbols[30:])):
+        beats += scale(block_scale)
+        beats += block_beats(half, True)
+
+    # Random weights, one in three erased or at full scale
+    for block_scale in (12, 8):
+        csi_run = [rng.choice((0, 1, 255, rng.randrange(256), rng.randrange(256), rng.randrange(256)))
+                   for _ in range(40)]
+        beats += scale(block_scale)
+        beats += block_beats(weighted_symbols(rng, points, csi_run), True)
+
+    # Block ends: the last symbol takes its Q and CSI_Q from the first cell
+    endings = [
+        [0, 37, 180, 90, 255],
+        [255, 64, 9, 0],
+        [0, 255, 0],
+        [255, 1],
+        [1, 255],
+        [0],
+        [255],
+    ]
+    for csi_run in endings:
+        symbols = weighted_symbols(rng, points, csi_run)
+        symbols[-1] = review + (csi_run[-1],)
+        beats += scale(12)
+        beats += block_beats(symbols, True)
+    for csi_run in endings[:3]:
+        symbols = weighted_symbols(rng, points, csi_run)
+        beats += scale(9)
+        beats += block_beats(symbols, True)
+    return beats
+
+
+def case_rotated_workload(rng):
+    beats = load_beats(QAM256, True, scale=10)
+    points = cons.qam_points(QAM256, True)
+    for _ in range(4):
+        csi_run = [rng.choice((0, 255)) if rng.random() < 0.1 else rng.randrange(16, 256) for _ in range(48)]
+        symbols = [noisy_point(rng, points, 60) + (csi,) for csi in csi_run]
+        beats += block_beats(symbols, True)
+    return beats
+
+
 def case_workload(rng):
     beats = load_beats(QAM64, False, scale=15)
     points = cons.qam_points(QAM64, False)
@@ -239,6 +334,8 @@ CASES = [
     ("nuc_axes", case_nuc_axes, 6),
     ("strips", case_strips, 7),
     ("workload", case_workload, 8),
+    ("weighted", case_weighted, 9),
+    ("rotated_workload", case_rotated_workload, 10),
 ]
 
 

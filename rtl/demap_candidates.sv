@@ -22,6 +22,12 @@ module demap_candidates
   input  logic [4:0]             job_column,     // column estimate in half steps
   input  logic [4:0]             job_row,        // row estimate in half steps
   input  logic [1:0]             job_pending,
+  input  logic signed [24:0]     job_column_base,
+  input  logic signed [17:0]     job_column_slope,
+  input  logic signed [24:0]     job_row_base,
+  input  logic signed [17:0]     job_row_slope,
+  output logic                   column_taken,   // read 0 of a rotated job issued
+  output logic                   row_taken,      // read 4 of a rotated job issued
 
   // POINT TABLE
   output logic [3:0]             rd_en,
@@ -68,7 +74,7 @@ module demap_candidates
     logic first;
     logic last;
     logic second_slot;                    // slot 1 holds candidates (all but QPSK)
-    logic turn;                           // column strip, point turned by 90 degrees
+    logic turn;                           // column lines, point turned by 90 degrees
     logic negate_i;
     logic negate_q;
   } read_t;
@@ -86,15 +92,22 @@ module demap_candidates
   read_t              plan;
   logic [BANKS-1:0][4:0] plan_word;
   logic [BANKS-1:0][4:0] window_word;
-  logic [3:0]         column;             // u0 or u
-  logic [3:0]         row;                // v0 or v
-  logic [3:0]         strip;
+  logic [3:0]         column;             // 1024-NUC estimates
+  logic [3:0]         row;
   logic [1:0]         group;
   logic               mirror_i;
   logic               mirror_q;
   logic [2:0]         mirror_pair;        // first row pair of the read mirrored across the Q axis
   logic [3:0]         mirror_column;      // first column of the read mirrored across the I axis
   logic [3:0]         strip_column;       // first of the two columns of the column strip
+
+  logic               rotated_job;        // rotated 256-QAM job
+  logic               line_first;         // read 0 or 4 starts a line set
+  logic signed [24:0] cursor;             // line value of bank 2 at the next read
+  logic signed [17:0] slope;
+  logic signed [24:0] cursor_now;
+  logic signed [17:0] slope_now;
+  logic [BANKS-1:0][4:0] line_word;
 
   logic               read0_valid;
   read_t              read0;
@@ -118,7 +131,7 @@ module demap_candidates
     case (mode)
       MODE_QPSK:   last_index = 3'd0;
       MODE_QAM16:  last_index = 3'd1;
-      MODE_QAM256: last_index = rotated ? 3'd3 : 3'd1;
+      MODE_QAM256: last_index = rotated ? 3'd7 : 3'd1;
       default:     last_index = 3'd7;
     endcase
   endfunction
@@ -154,17 +167,53 @@ module demap_candidates
   assign job_context.scale = job_scale;
   assign job_context.block_end = job_block_end;
 
-  // ROTATED 256-QAM STRIPS
-  // Reads 0 and 1 take row v0 as stored, reads 2 and 3 the stored row 15 - u0.
-  assign column = job_column[4:1];
-  assign row = job_row[4:1];
-  assign strip = read_index[1] ? 4'd15 - column : row;
+  // ROTATED 256-QAM LINES
+  // Reads 0 to 3 take row r_u of column u = 4 read + bank as stored, reads 4
+  // to 7 column c_v of row v = 4 (read - 4) + bank from the turned rows. A
+  // line value is the index at bit 12. The cursor holds the value of bank 2
+  // and steps by 4 K per read, so every bank needs one add and a clamp.
+  assign rotated_job = job_mode == MODE_QAM256 && job_rotated;
+  assign line_first = read_index[1:0] == 2'd0;
+  assign cursor_now = !line_first ? cursor : read_index[2] ? job_row_base : job_column_base;
+  assign slope_now = !line_first ? slope : read_index[2] ? job_row_slope : job_column_slope;
+  assign column_taken = issue & rotated_job & (read_index == 3'd0);
+  assign row_taken = issue & rotated_job & (read_index == 3'd4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cursor <= '0;
+      slope <= '0;
+    end else if (issue && rotated_job) begin
+      cursor <= cursor_now - (25'(slope_now) <<< 2);
+      slope <= slope_now;
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_line
+    logic signed [24:0] value;
+    logic [3:0]         index;
+
+    always_comb begin
+      case (bank)
+        0:       value = cursor_now + (25'(slope_now) <<< 1);
+        1:       value = cursor_now + 25'(slope_now);
+        2:       value = cursor_now;
+        default: value = cursor_now - 25'(slope_now);
+      endcase
+    end
+
+    assign index = value[24] ? 4'd0 : |value[23:16] ? 4'd15 : value[15:12];
+
+    assign line_word[bank] = {read_index[2] ? 4'd15 - index : index, read_index[1]};
+  end
 
   // 1024-NUC WINDOW
   // Reads 0 to 2 take three column groups from u[3] in the row pair of v, reads
   // 4 to 6 three row groups from v[3] in the two columns nearest the estimate.
   // Read 3 takes columns 0 and 1 around row v mirrored across the Q axis, read 7
   // rows 0 and 1 around column u mirrored across the I axis.
+  assign column = job_column[4:1];
+  assign row = job_row[4:1];
   assign mirror_i = read_index == 3'd3;
   assign mirror_q = read_index == 3'd7;
   assign group = (read_index[2] ? {1'b0, row[3]} : {1'b0, column[3]}) + read_index[1:0];
@@ -198,10 +247,9 @@ module demap_candidates
     plan.second_slot = job_mode != MODE_QPSK;
     for (int bank = 0; bank < BANKS; bank++)
       plan_word[bank] = {2'b00, read_index};
-    if (job_mode == MODE_QAM256 && job_rotated) begin
-      plan.turn = read_index[1];
-      for (int bank = 0; bank < BANKS; bank++)
-        plan_word[bank] = {strip, read_index[0]};
+    if (rotated_job) begin
+      plan.turn = read_index[2];
+      plan_word = line_word;
     end
     if (job_mode == MODE_NUC1024) begin
       plan.negate_i = job_y_i[11] ^ mirror_i;

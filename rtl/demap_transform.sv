@@ -1,4 +1,4 @@
-// Strip selection, quadrant fold and job queue ahead of the candidate generator.
+// Inverse rotation, quadrant fold and job queue ahead of the candidate generator.
 module demap_transform
   import demap_pkg::*;
 (
@@ -34,7 +34,15 @@ module demap_transform
   output logic [7:0]  job_c_q,
   output logic [4:0]  job_column,         // column estimate in half steps
   output logic [4:0]  job_row,            // row estimate in half steps
-  output logic [1:0]  job_pending         // bit s: a symbol of set s is held here
+  output logic [1:0]  job_pending,        // bit s: a symbol of set s is held here
+
+  // LINES OF THE ROTATED 256-QAM SEARCH
+  output logic [24:0] job_column_base,
+  output logic [17:0] job_column_slope,
+  output logic [24:0] job_row_base,
+  output logic [17:0] job_row_slope,
+  input  logic        column_taken,       // read 0 of a rotated job issued
+  input  logic        row_taken           // read 4 of a rotated job issued
 );
 
   typedef struct packed {
@@ -57,13 +65,14 @@ module demap_transform
   logic                 pop;
   logic                 two_phase;        // needs t_I and t_Q
   logic                 fold;             // 1024-NUC
+  logic                 rotated;          // rotated 256-QAM
   symbol_t              incoming;
 
   symbol_t              queue_symbol [DEPTH];
   logic [4:0]           queue_column [DEPTH];
   logic [4:0]           queue_row [DEPTH];
   logic [DEPTH-1:0]     queue_valid;
-  logic [DEPTH-1:0]     queue_done;       // strip indices written
+  logic [DEPTH-1:0]     queue_done;       // window indices or lines written
   logic [DEPTH-1:0]     queue_set;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
@@ -104,17 +113,18 @@ module demap_transform
   logic signed [9:0]    turned_high;      // t >>> 15
   logic [4:0]           column;
 
-  // Estimates are kept in half steps of the grid, 0 to 31. The strips are
-  // centred on the origin, the window counts from the axes.
-  function automatic logic [4:0] half_index(input logic signed [9:0] high, input logic folded);
-    logic signed [10:0] index;
-    index = high + (folded ? 11'sd0 : 11'sd16);
-    if (index < 11'sd0)
+  logic                 line_held_next;
+  logic                 line_done;
+  logic [POINTER_W-1:0] line_tag;
+
+  // Window estimates in half steps of the quadrant array, 0 to 31
+  function automatic logic [4:0] half_index(input logic signed [9:0] high);
+    if (high < 10'sd0)
       half_index = 5'd0;
-    else if (index > 11'sd31)
+    else if (high > 10'sd31)
       half_index = 5'd31;
     else
-      half_index = index[4:0];
+      half_index = high[4:0];
   endfunction
 
   // Quadrant fold (-2048 folds to 2047)
@@ -138,7 +148,8 @@ module demap_transform
   assign accept = sym_valid & sym_ready;
   assign pop = job_valid & job_ready;
   assign fold = sym_mode == MODE_NUC1024;
-  assign two_phase = (sym_mode == MODE_QAM256 && sym_rotated) || fold;
+  assign rotated = sym_mode == MODE_QAM256 && sym_rotated;
+  assign two_phase = rotated || fold;
 
   assign incoming.mode = sym_mode;
   assign incoming.rotated = sym_rotated;
@@ -154,6 +165,9 @@ module demap_transform
   // for two cycles and blocks the input for one. It issues for at least eight
   // cycles, so this costs no throughput. Other symbols are taken every cycle,
   // so the queue refills after a gap in the stream.
+  // The line search holds one rotated 256-QAM symbol from acceptance until its
+  // first read, and no symbol is taken meanwhile. The next one then has the 16
+  // cycles of that symbol's reads to get its lines, and needs 12.
   assign held_next = held + COUNT_W'(accept) - COUNT_W'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,13 +176,14 @@ module demap_transform
       sym_ready <= 1'b0;
     end else begin
       held <= held_next;
-      sym_ready <= !(accept && two_phase) && held_next < COUNT_W'(DEPTH);
+      sym_ready <= !(accept && two_phase) && held_next < COUNT_W'(DEPTH) && !line_held_next;
     end
   end
 
   // JOB QUEUE
-  // A symbol owns its entry from acceptance on. The strip or window indices
-  // are written back when the multipliers are done, and the head waits for them.
+  // A symbol owns its entry from acceptance on. The window indices are written
+  // back when the multipliers are done, a rotated symbol is done when the line
+  // search has written its column lines, and the head waits for either.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
@@ -186,9 +201,9 @@ module demap_transform
         queue_symbol[write_pointer] <= incoming;
         write_pointer <= next_pointer(write_pointer);
       end
-      if (turn_valid && turn_last) begin
+      if (turn_valid && turn_last && turn_fold) begin
         queue_column[turn_tag] <= column;
-        queue_row[turn_tag] <= half_index(turned_high, turn_fold);
+        queue_row[turn_tag] <= half_index(turned_high);
       end
       if (pop)
         read_pointer <= next_pointer(read_pointer);
@@ -200,7 +215,8 @@ module demap_transform
         end else if (pop && read_pointer == POINTER_W'(entry)) begin
           queue_valid[entry] <= 1'b0;
           queue_done[entry] <= 1'b0;
-        end else if (turn_valid && turn_last && turn_tag == POINTER_W'(entry)) begin
+        end else if ((turn_valid && turn_last && turn_fold && turn_tag == POINTER_W'(entry))
+                     || (line_done && line_tag == POINTER_W'(entry))) begin
           queue_done[entry] <= 1'b1;
         end
       end
@@ -309,7 +325,8 @@ module demap_transform
   end
 
   // TRANSFORMED POINT
-  // Only t >>> 15 is kept, the low bits matter for the carry alone.
+  // Only t >>> 15 is kept, the low bits matter for the carry alone. The line
+  // search takes t >>> 8 of a rotated symbol before this register.
   assign turned = (product_last && !product_fold) ? 25'(product_a) - 25'(product_b)
                                                   : 25'(product_a) + 25'(product_b);
 
@@ -334,8 +351,32 @@ module demap_transform
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       column <= '0;
-    else if (turn_valid && !turn_last)
-      column <= half_index(turned_high, turn_fold);
+    else if (turn_valid && !turn_last && turn_fold)
+      column <= half_index(turned_high);
   end
+
+  // LINE SEARCH
+  demap_line_search #(
+    .TAG_W (POINTER_W)
+  ) u_line_search (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (accept & rotated),
+    .start_tag      (write_pointer),
+    .start_c_i      (sym_c_i),
+    .start_c_q      (sym_c_q),
+    .held_next      (line_held_next),
+    .position_valid (product_valid & ~product_fold),
+    .position_last  (product_last),
+    .position       (turned[24:8]),
+    .done           (line_done),
+    .done_tag       (line_tag),
+    .column_base    (job_column_base),
+    .column_slope   (job_column_slope),
+    .row_base       (job_row_base),
+    .row_slope      (job_row_slope),
+    .column_taken   (column_taken),
+    .row_taken      (row_taken)
+  );
 
 endmodule

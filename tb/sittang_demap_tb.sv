@@ -16,7 +16,10 @@ module sittang_demap_tb;
   // The specification bounds only the drain. The bench allows 16 cycles from a cell's
   // acceptance to its symbol's first table read for the input register, pairing, buffer
   // write and swap, buffer read, configuration stage, transform and candidate issue.
+  // Rotated 256-QAM also finds its line slopes before the first read. That work overlaps
+  // the previous symbol's 16 issue cycles in a stream, so it gets one symbol time more.
   localparam int FRONT_CYCLES = 16;
+  localparam int LINE_CYCLES  = 16;
   localparam int DRAIN_CYCLES = 14;    // last table read to m_axis_tvalid
 
   // PACKET FIELDS
@@ -36,7 +39,7 @@ module sittang_demap_tb;
   localparam int SEARCH_QAM16   = 1;
   localparam int SEARCH_QAM64   = 2;
   localparam int SEARCH_QAM256  = 3;
-  localparam int SEARCH_STRIPS  = 4;
+  localparam int SEARCH_LINES   = 4;
   localparam int SEARCH_NUC1024 = 5;
   localparam int SEARCH_NUC4096 = 6;
   localparam int NUM_SEARCHES   = 7;
@@ -169,7 +172,7 @@ module sittang_demap_tb;
       SEARCH_QAM16:   return "16-QAM";
       SEARCH_QAM64:   return "64-QAM";
       SEARCH_QAM256:  return "256-QAM separable";
-      SEARCH_STRIPS:  return "256-QAM strips";
+      SEARCH_LINES:   return "rotated 256-QAM";
       SEARCH_NUC1024: return "1024-NUC";
       default:        return "4096-NUC";
     endcase
@@ -180,9 +183,12 @@ module sittang_demap_tb;
       SEARCH_QPSK:    return 1;
       SEARCH_QAM16:   return 2;
       SEARCH_QAM256:  return 2;
-      SEARCH_STRIPS:  return 4;
       default:        return 8;
     endcase
+  endfunction
+
+  function automatic int front_cycles(input int search);
+    return search == SEARCH_LINES ? FRONT_CYCLES + LINE_CYCLES : FRONT_CYCLES;
   endfunction
 
   function automatic string beat_text(input logic [76:0] beat);
@@ -299,7 +305,7 @@ module sittang_demap_tb;
     int bound;
     search = latency_search[index];
     latency = int'(cycle) - latency_start[index];
-    bound = FRONT_CYCLES + 2 * (search_reads(search) - 1) + DRAIN_CYCLES + latency_rank[index] * 2 * search_reads(search);
+    bound = front_cycles(search) + 2 * (search_reads(search) - 1) + DRAIN_CYCLES + latency_rank[index] * 2 * search_reads(search);
     if (latency > bound)
       report($sformatf("case %s output beat %0d (%s): %0d cycles from the cell's acceptance, bound %0d",
                        case_name, index, search_name(search), latency, bound));
@@ -406,7 +412,7 @@ module sittang_demap_tb;
           3'd0:    search = SEARCH_QPSK;
           3'd1:    search = SEARCH_QAM16;
           3'd2:    search = SEARCH_QAM64;
-          3'd3:    search = track_block_rotated ? SEARCH_STRIPS : SEARCH_QAM256;
+          3'd3:    search = track_block_rotated ? SEARCH_LINES : SEARCH_QAM256;
           3'd4:    search = SEARCH_NUC1024;
           default: search = SEARCH_NUC4096;
         endcase
@@ -805,19 +811,32 @@ module sittang_demap_tb;
       end
       $display("drain %s: %0d symbols, %0d to %0d cycles from acceptance to output, bound %0d",
                search_name(search), drain_count[search], drain_min[search], drain_max[search],
-               FRONT_CYCLES + 2 * (search_reads(search) - 1) + DRAIN_CYCLES);
+               front_cycles(search) + 2 * (search_reads(search) - 1) + DRAIN_CYCLES);
     end
   endtask
 
-  task automatic run_workload();
+  // Cycles per symbol over the output beats of the case just run
+  task automatic report_cell_cycles(input string figure);
     real cell_cycles;
-    run_case("workload");
     if (out_total < 2)
-      abort("workload: fewer than two output beats");
+      abort($sformatf("case %s: fewer than two output beats", case_name));
     cell_cycles = real'(last_out_cycle - first_out_cycle) / real'(out_total - 1);
-    $display("FIGURE cell_cycles %0.3f", cell_cycles);
+    $display("FIGURE %s %0.3f", figure, cell_cycles);
     if (cell_cycles > CELL_CYCLES_MAX)
-      report($sformatf("workload: %0.3f cycles per symbol, more than %0.1f", cell_cycles, CELL_CYCLES_MAX));
+      report($sformatf("case %s: %0.3f cycles per symbol, more than %0.1f", case_name, cell_cycles, CELL_CYCLES_MAX));
+  endtask
+
+  task automatic run_workload();
+    run_case("workload");
+    report_cell_cycles("cell_cycles");
+  endtask
+
+  // Rotated 256-QAM with one or both weights erased, then a sustained stretch
+  task automatic run_weighted();
+    run_case("weighted");
+    restart();
+    run_case("rotated_workload");
+    report_cell_cycles("rotated_cell_cycles");
   endtask
 
   task automatic wait_until_busy(input int beats);
@@ -973,6 +992,7 @@ module sittang_demap_tb;
       "workload": run_workload();
       "nuc": run_case("nuc_axes");
       "strips": run_case("strips");
+      "weighted": run_weighted();
       "drain": run_drain();
       default: report($sformatf("unknown test %s", test));
     endcase
