@@ -218,8 +218,12 @@ The block computes this in integers as follows.
 
 These are 8 reads and 64 candidates, every bank with its own address. The
 distances use the stored rotated points and the received point with both
-Q-delay weights. The line positions are computed while the previous symbol
-issues. They add nothing to the lanes' running minimum or to the drain. With
+Q-delay weights. The slopes and line bases take 12 cycles from the symbol's
+acceptance by the transform (squares, 8 radix-4 division steps, digit-serial
+bases), so in a stream they are ready while the previous symbol issues. They
+add nothing to the lanes' running minimum or to the drain. The line search
+holds one rotated symbol from acceptance until its read 0, and the transform
+accepts no symbol of any mode meanwhile. With
 equal weights both slopes are 0, and the reads give row v0 and column u0 as
 the unweighted strips of the paper do.
 
@@ -535,8 +539,17 @@ below 16, so the pipeline never stalls and the 16-entry FIFO never overflows.
      - 16
      - 8.75
 
+A rotated 256-QAM symbol makes its first read at least 12 cycles after the
+transform accepts it, against 6 for the other modes that use the transform's
+multipliers. From an idle pipeline, a rotated 256-QAM cell reaches
+``m_axis_tvalid`` 48 cycles after its acceptance. The drain stays 14 cycles.
+After a switch away from rotated 256-QAM, the first symbol of the new mode
+waits until the last rotated symbol has made its read 0.
+
 The worst case of 16 cycles gives 8.75 Mcells/s against the 7.6 Mcells/s of an
 8 MHz 32K DVB-T2 channel. The input side takes one beat per cycle, plus one
 cycle at the end of each rotated block. The sustained workload bench run prints
 ``FIGURE cell_cycles X`` for a 400-symbol 64-QAM block (``tests/cases/workload``)
-and fails above 16.
+and fails above 16. The weighted run prints ``FIGURE rotated_cell_cycles X`` for a
+sustained stretch of rotated 256-QAM cells (``tests/cases/rotated_workload``) and
+fails above 16 as well.

@@ -99,11 +99,19 @@ foreach net [$block getNets] {
   }
 }
 set touched [lsort -unique $touched]
-foreach name $touched {
+
+# The router reads a stored wire at its layer's default width and drops the rule it was routed
+# with, so it takes the trunk for half its width and breaks it while mending notches that are not
+# there (run route-4). The trunk is therefore routed again from its guides under CLOCK_TRUNK.
+set trunk {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk [$net getName] }
+}
+foreach name [lsort -unique [concat $touched $trunk]] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [llength $touched] nets to reroute"
+puts "eco: [llength $touched] nets to reroute, and [llength $trunk] trunk nets"
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
 # DETAILED ROUTE

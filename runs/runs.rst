@@ -88,3 +88,14 @@ figures use ideal clocks and estimated wires. Area is the placed standard-cell a
      - 0 (router), 0 (deck)
      - 717,245
      - ``route5_signoff.rst``
+   * - eco-reroute
+     - 90bed6f with the trunk reroute of ``flow/eco.tcl``, on a copy of route-5 with four
+       drivers downsized
+     - ECO to GDS, sign-off routing, LVS, DRC and parasitics
+     - +0.153 (ECO extraction)
+     - 0
+     - +0.035
+     - not reported
+     - 0 (router), 0 (deck)
+     - not measured
+     - ``eco_reroute.rst``
