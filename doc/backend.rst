@@ -221,14 +221,17 @@ Hold buffers are still added, because they stand beside their loads on short net
 The repaired database is extracted again in the same session, and the log gives the slack and
 the misses that remain.
 
-Note that the ECO's detailed route is a known weakness on this block. Run on a database read
-back from disk, it rerouted parts of the clock-trunk nets, which carry a non-default rule, and
-left 46 of them open (run route-4). The route stage therefore sizes the SRAM input drivers
-before detailed routing, so that the ECO normally passes the database unchanged. When the ECO
-does reroute, it ends with ``scripts/check_spef_nets.py`` on its own extraction, which fails the
-stage if any net's RC network does not join all of its pins. On route-4's extraction it reports
-the 46 trunk nets and fails, and on route-5's it passes (42,813 nets). The root cause in the
-router is not found, so a rerouting ECO on this block will fail until it is.
+A rerouting ECO also removes the wires of every net with a non-default rule, the 71 nets of
+the clock trunk, and routes them again from their guides under ``CLOCK_TRUNK``. The detailed
+router reads a stored wire at its layer's default width and drops the rule it was routed with,
+so on a database read back from disk it took the 0.4 um trunk wires for 0.2 um ones, reported
+about 420 spacing markers on them, and broke them while mending notches that are not there. In
+run route-4 that left 46 trunk nets open. The stage ends with ``scripts/check_spef_nets.py`` on
+its own extraction, which fails the stage if any net's RC network does not join all of its
+pins. A planted run on a copy of route-5 (four SRAM input drivers downsized, 26 nets rerouted)
+failed that check with 47 trunk nets in pieces before the change, and passed it after, with
+sign-off routing, LVS, DRC and parasitics clean (``runs/eco_reroute.rst``). The check does not
+see a net that the extractor drops altogether.
 
 Finish
 ------
@@ -253,14 +256,22 @@ Hand-off views
 
    * - File in ``build/flow/views``
      - Contents
+   * - ``sittang_demap.gds``, ``sittang_demap.v``
+     - the layout and the routed netlist, copied from the finish stage
    * - ``sittang_demap.lef``
-     - abstract, occupied layers bloated
+     - abstract with obstructions on the two rectangles of the L, Metal1 to Metal5 and TopMetal1
    * - ``sittang_demap_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
    * - ``sittang_demap_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - extracted parasitics
-   * - ``constraints/*.sdc``
-     - the mode constraints as committed
+   * - ``sittang_demap_func.sdc``, ``sittang_demap_shift.sdc``
+     - the constraints of each mode, written out by OpenSTA as single files
+   * - ``pin_order.cfg``
+     - the pin order as committed
+
+The LEF and the three Liberty files are also committed in ``views/``, each with a first line that
+says so, and ``make update-views`` copies them there from the build. The sign-off configuration
+holds the committed copies to the build (``[[rebuilt]]``).
 
 Each Liberty file is written in a session that has only its own corner loaded. With several
 corners loaded, the fast model gets the slow clock to output, which would hide hold misses at
@@ -286,16 +297,15 @@ and propagate the clock, as the views are written.
    :header-rows: 1
 
    * - Figure, for each corner
-     - D
+     - F
    * - Worst setup and hold slack of the paths from each input bit
-     - delay from the port to the capturing pin, plus the clock latency of that pin
+     - the setup or hold time that the model states for the pin
    * - Worst setup and hold slack of the paths to each output bit
-     - data arrival at the port, counted from the clock edge at ``clk``
+     - the clock-to-output delay that the model states for the pin
    * - Minimum and maximum clock latency at ``clk``, rise and fall
-     - the flat figure
+     - the model's figure
 
-Every model figure must lie within max(50 ps, 3% of D) of the flat figure, with D taken from the
-flat worst path. Two adjustments keep the comparison to the block itself:
+Every model figure must lie within max(50 ps, 3% of F) of the flat figure. Two adjustments keep the comparison to the block itself:
 
 * The port budgets count from the register nearest the mean clock arrival in the flat session,
   but from the model's own clock pin in the model session. The model's slack is therefore taken
@@ -315,8 +325,8 @@ pass. The supply pins are not timed, since the model declares them as signal inp
 Note that ``write_timing_model`` takes the derates out while it builds the arcs. At the chip the
 5% derate comes back on the clock-to-output arcs, which are cell delays there, but not on the
 setup and hold values, which are checks. Left as written, the input slacks of the model read
-optimistic by about 5% of D, more than the 3% allowed. ``flow/views.tcl`` therefore times every
-input again after writing the model, in the same session, once with the derates of the
+optimistic by about 5% of the path inside the block, more than the 3% allowed.
+``flow/views.tcl`` therefore times every input again after writing the model, in the same session, once with the derates of the
 functional constraints and once without, and then sets the derates back. For each input bit,
 check and data edge it takes the worst margin inside the block, which is the setup slack plus the
 port arrival or the hold slack minus it. The difference between the two margins is added to every
@@ -424,7 +434,17 @@ the slow corner only. It fails when
 ``make check-pins`` reads the LEF abstract. It fails when a pin of ``flow/pin_order.cfg`` is
 missing or on the wrong edge, when a group of pins does not stand on its edge as one run in the
 listed order, or when a ``status_in`` or ``scan_in`` pin on the north edge is not at exactly the
-x of its ``status_out`` or ``scan_out`` partner on the south edge.
+x of its ``status_out`` or ``scan_out`` partner on the south edge. It also reads the GDS with the
+kit's layer map and fails when a pin shape of the abstract is not a labelled pin shape of the
+GDS or the reverse, when ``SIZE`` is not the bounding box of the outline, when the obstructions
+do not cover the L on Metal1 to Metal5 and TopMetal1 and nothing else, when anything lies on
+TopMetal2, or when a pin, obstruction or top-cell shape lies in the notch.
+
+``make worst-paths`` lists the five worst setup paths at the slow corner and the five worst hold
+paths at the fast corner of the functional mode, each timed in a session with only its corner
+and the views' SPEF loaded (``scripts/worst_paths.tcl``). It gives the start and end points, the
+slack, the logic depth and the largest single stage. The depth and the largest stage count from
+the launching register's output, so the clock-to-output arc is not among them.
 
 Results
 -------

@@ -142,6 +142,116 @@ Second reading
        received position.
      - ``model/search_proof.py`` (enforced); bench run ``test=nuc``
 
+Weighted line search in the RTL
+-------------------------------
+
+The rotated 256-QAM line search was read against the plan and the specification
+after it went into the RTL (squares, two radix-4 dividers, digit-serial line
+bases, an address per bank and 16 cycles per cell). The reading found no wrong
+LLR, address or handshake. The rows below are the faults it found in the
+documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R3-1
+     - The specification says that the candidate generator issues with no bubble
+       at commits. After a commit from QPSK to rotated 256-QAM, the first rotated
+       symbol makes its first read 7 cycles after the last QPSK read, not 2, because
+       its lines take 12 cycles and at most three QPSK symbols wait ahead of it.
+       The same switch to 1024-NUC gives no gap. Throughput holds, because the
+       QPSK cells took 2 cycles each.
+     - low
+     - The throughput section states the exception. No RTL change, because the
+       rate of 16 cycles per cell is not affected.
+     - a QPSK block, a commit and a rotated 256-QAM block, with the read cycles
+       compared (not in the bench yet)
+   * - R3-2
+     - The surviving-mutant notes in the verification document say that
+       ``u_transform.product_valid`` stuck at 1 survives every bench run. The
+       product now also feeds the line search, which then loads P with the
+       stale sum A y_Q + B y_I in idle cycles. The mutant changes LLRs in
+       ``weighted`` (beat 2), ``strips`` (beat 257) and ``modes`` (beat 672). The
+       line numbers cited (212 and 291) have also moved.
+     - low
+     - Run the mutant check again and rewrite the section from its result.
+     - bench runs ``test=weighted``, ``test=strips``, ``test=modes``
+   * - R3-3
+     - Three places still describe the unweighted strips as the rule of the RTL:
+       the ``weighted_strips`` item in ``signoff/pending``, the README's "Not done
+       yet" and the known limits of the integration notes. The README's sign-off
+       result and layout, and the floorplan's size table (35,731 cells, 52.8%
+       placed), come from the netlist before this change, which adds about 4,900
+       cells on the fixed outline by the change's own count.
+     - low
+     - ``weighted_strips`` is closed and the README, the integration notes and
+       the floorplan's figures are taken from the first flow run on the new RTL
+       (route-6).
+     - run route-6; ``signoff run`` (rebuilt views)
+
+Cases worked without a fault
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Covered by
+   * - Slopes and line bases for all 65,536 weight pairs, 8,100 combinations of
+       extreme weights (0, 1, 2, 15, 16, 127, 128, 200, 254, 255) and positions
+       (-32768 to 32768, -1408, -2048), and 20,000 random ones. All match the
+       model exactly, on the RTL and on the module's Yosys netlist. This includes
+       both weights 0 (K = 0), one weight 0 (|K| = 65536) and 255 against 1.
+     - bench run ``test=weighted`` for the listed pairs. The exhaustive sweep is
+       not in the bench.
+   * - Clamping at 0 and 15 with y = -2048 and 2047 and the coefficient pairs
+       (-2048, -2048), (2047, 2047), (-2048, 2047), (2047, -2048), (0, 0),
+       (2047, 0), (0, -2048), (-1, 1) and (-297, -19). Every bank address of every
+       read matches the model, and so does every LLR.
+     - no bench case uses other coefficients than (297, 19). A case with
+       extreme coefficients is suggested.
+   * - Mode changes in both directions between rotated 256-QAM and QPSK, 16-QAM,
+       rotated 64-QAM, unrotated 256-QAM, 1024-NUC and 4096-NUC, with blocks of 1, 2
+       and 5 cells and a QPSK block right behind a rotated one.
+     - bench runs ``test=modes`` and ``test=config_order``
+   * - A commit and a reload of the set being read while rotated symbols wait in
+       the queue and in the line search, with the output held off for 3,000 cycles.
+       The table writes wait, and no symbol reads the new points.
+     - bench run ``test=config_order`` (rotated 256-QAM followed by QPSK)
+   * - Block ends under Q delay: blocks of 1, 2, 3 and 5 cells, with the last
+       symbol taking an erased weight from the first cell.
+     - bench run ``test=weighted`` (endings)
+   * - Reset at division steps 0, 2, 5 and 7, then a rotated stream offered from
+       the first cycle after reset. The outputs match and no assertion fires.
+     - ``test=reset`` resets during 64-QAM only. A reset during a division is
+       suggested.
+   * - Output backpressure (30% to 60% ready) with 30% to 50% input gaps on the
+       rotated cases, and ``test=backpressure`` with four seeds.
+     - bench run ``test=backpressure``
+   * - Throughput. Rotated 256-QAM takes 16.000 cycles per cell, with 1, 4 or 8
+       configuration words between blocks of 20, because they are applied while
+       the symbol before them waits in the line search. The other modes are
+       unchanged.
+     - bench runs ``test=weighted`` (``rotated_cell_cycles``) and ``test=workload``
+   * - Drain. The 14-cycle assertion stays silent in every run. A rotated
+       256-QAM cell reaches ``m_axis_tvalid`` 48 cycles after the acceptance of
+       the cell that completes it, which is 20 cycles to the first read, 14 of
+       reads and a drain of 14.
+     - RTL drain assertion; bench run ``test=drain``
+   * - Line-search hand-over. The next rotated symbol is accepted at the earliest
+       one cycle after read 0 of the one before, and its row lines are written 12
+       cycles later. The read 4 before them comes 8 cycles after that read 0, so
+       the row register is never overwritten early. None of the four assertions of
+       the line search fired.
+     - assertions in ``demap_line_search``; every bench run
+
 Found in the flow
 -----------------
 

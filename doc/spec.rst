@@ -491,6 +491,11 @@ Throughput
 
 The candidate generator issues reads back to back with no bubble between
 symbols, blocks, buffer swaps or commits, as long as it has symbols and credit.
+The one exception is the switch to rotated 256-QAM right after QPSK symbols. The
+first rotated symbol's lines take 12 cycles, and at most three QPSK symbols (6
+cycles of reads) wait ahead of it, so its first read comes 7 cycles after the
+last QPSK read instead of 2. The QPSK cells took 2 cycles each, so the rate of
+16 cycles per cell still holds.
 It issues a symbol only while the FIFO occupancy plus the symbols in flight is
 below 16, so the pipeline never stalls and the 16-entry FIFO never overflows.
 
@@ -553,3 +558,163 @@ cycle at the end of each rotated block. The sustained workload bench run prints
 and fails above 16. The weighted run prints ``FIGURE rotated_cell_cycles X`` for a
 sustained stretch of rotated 256-QAM cells (``tests/cases/rotated_workload``) and
 fails above 16 as well.
+
+Size
+----
+
+The plan estimated about 31,000 standard cells, with about 4,000 scan flops.
+At LANES = 4, the lowest setting, the scan netlist of the final RTL holds
+41,239 cells with 682,780 um2 of cell area, 5,774 of them flops, beside six
+SRAM macros of 343,656 um2. This measured count is the planned size. Before
+the weighted line search it was 35,731 cells and 5,342 flops (runs place-2 to
+route-5), which was already 15% above the estimate, and the line search added
+5,508 cells and 432 flops. No logic was added to reach a figure, and no
+function was cut to meet one. The scan netlist is the synthesized netlist as the
+floorplan stage counts it, with ABC's buffers removed, one tie cell for every
+tied pin and every flop replaced by its scan version.
+
+The split by unit comes from ``make unit-sizes``. It synthesizes every unit of
+the top as its own module with the flow's Liberty, don't-use list and ABC
+script, and counts each the way the floorplan stage does. Logic is not shared or
+merged across unit boundaries there, so the units add up to 44,636 cells, 8.2%
+more than the flat netlist, and to 5,895 flops against 5,774. Most of the flop
+difference is in the lanes. The flat netlist keeps one set of weight, valid and
+separable registers for all four lanes where the RTL gives each lane its own,
+and it drops label bits that are constant in a lane. We use the shares for the
+split and the flat netlist for the total. The figures are those of the RTL of
+commit e37f67a, the RTL of run route-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 16 12
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flops
+     - Area (um2)
+     - Share
+   * - ``demap_lane``
+     - 4
+     - 10,440
+     - 832
+     - 141,311
+     - 23.4%
+   * - ``demap_min_tree``
+     - 1
+     - 9,269
+     - 1,149
+     - 141,485
+     - 20.8%
+   * - ``demap_transform``
+     - 1
+     - 8,856
+     - 840
+     - 125,679
+     - 19.8%
+   * - of which ``demap_line_search``
+     -
+     - 4,877
+     - 385
+     - 64,265
+     - 10.9%
+   * - ``demap_llr``
+     - 1
+     - 5,422
+     - 400
+     - 68,657
+     - 12.1%
+   * - ``demap_output_fifo``
+     - 1
+     - 3,683
+     - 1,245
+     - 100,339
+     - 8.3%
+   * - ``demap_candidates``
+     - 1
+     - 2,719
+     - 434
+     - 48,737
+     - 6.1%
+   * - ``demap_point_table``
+     - 1
+     - 1,542
+     - 302
+     - 28,397
+     - 3.5%
+   * - ``demap_cell_buffer``
+     - 1
+     - 1,258
+     - 291
+     - 26,569
+     - 2.8%
+   * - ``demap_qdelay``
+     - 1
+     - 656
+     - 134
+     - 13,104
+     - 1.5%
+   * - ``demap_input``
+     - 1
+     - 420
+     - 179
+     - 13,343
+     - 0.9%
+   * - ``demap_config``
+     - 1
+     - 289
+     - 71
+     - 6,657
+     - 0.6%
+   * - ``demap_status``, ``demap_reset_sync`` and the top level
+     - 2
+     - 82
+     - 18
+     - 1,633
+     - 0.2%
+   * - Sum of the units
+     - 16
+     - 44,636
+     - 5,895
+     - 715,909
+     - 100%
+   * - Flat scan netlist
+     -
+     - 41,239
+     - 5,774
+     - 682,780
+     -
+
+The four 64x64 banks sit in ``demap_point_table`` and the two 256x48 buffers in
+``demap_cell_buffer``. Their macro area is not in the table.
+
+The estimate was not split by unit. The 1,774 flops above its 4,000 are about
+117,000 um2 of scan flops, and five units hold 84% of the cells. Each is large
+for a reason that the function or the cycle fixes.
+
+* ``demap_lane``. Each lane forms two 8 x 12-bit weight products with their
+  rounding, two 11-bit squares and a saturated 23-bit sum in the four register
+  stages R+4 to R+7, and the label, valid and separable flags travel with the
+  candidate. Four lanes make 23% of the cells.
+* ``demap_min_tree``. There are 24 running minima, one for each of 12 bits and
+  each bit value, each 23 bits wide with its own compare and select in one
+  cycle. The tree also registers the lane distances twice, at its input and as
+  the copy from which the running stage reads the winner's value, which is 352
+  flops, and twelve 22-bit comparators order the lanes pairwise.
+* ``demap_transform``. Two 12 x 12-bit products, each split into a signed high
+  and an unsigned low half so that each stage fits the cycle, and a queue of
+  four symbols. The line search inside it squares both weights, divides twice
+  with radix-4 steps that compare against D, 2D and 3D side by side, and forms
+  the line bases digit by digit with split accumulators. Chained radix-2 steps
+  and whole accumulators missed the cycle by up to 1.75 ns at placement, and
+  the split forms cost about 1,300 of its cells.
+* ``demap_llr``. All 12 LLRs of a symbol are formed in parallel, because the
+  minima arrive in one cycle. Each needs a 23-bit subtraction, a shift by 0 to
+  15 places, a clamp and a rounding add, in two stages.
+* ``demap_output_fifo``. The 16 entries of 77 bits are 1,232 flops, a fifth of
+  all flops. The depth of 16 sets the candidate generator's credit, so the
+  pipeline never stalls. Fifteen entries sit behind clock gates, and a 15-to-1
+  read multiplexer feeds the head register.
+
+The candidate generator grew by about 900 cells with the line search, for the
+per-bank line values, clamps and address registers.

@@ -99,3 +99,13 @@ figures use ideal clocks and estimated wires. Area is the placed standard-cell a
      - 0 (router), 0 (deck)
      - not measured
      - ``eco_reroute.rst``
+   * - route-6
+     - e37f67a
+     - global route, stopped at the -0.3 ns gate
+     - -0.546
+     - -1.733
+     - +0.025
+     - 0
+     - not run
+     - not measured
+     - ``route6_gate.rst``
