@@ -56,7 +56,7 @@ Runs
    * - ``+test=drain``
      - Case ``modes`` with the pipeline idle before sampled symbols of each
        search, and a bound on the cycles from acceptance to output (16
-       cycles to the first read, 32 for rotated 256-QAM, which finds its
+       cycles to the first read, 22 for rotated 256-QAM, which finds its
        line slopes first)
    * - ``+test=weighted``
      - Case ``weighted``, then case ``rotated_workload`` from reset, which
@@ -78,13 +78,22 @@ own:
 * short blocks whose first and last cells have different CSI, so that the
   last symbol, which pairs the last cell's I and CSI with the first cell's Q
   and CSI, has Q erased, I erased or both
+* 31 listed symbols whose LLRs change when one bit of a line slope, of its
+  divisor or of a line base is wrong, most of them with weights below 32 so
+  that the divisors are small
 
-Scales of 8 to 14 keep most LLRs of the heavily weighted symbols below
-saturation. The ``rotated_workload`` case holds four back-to-back blocks of 48
-rotated 256-QAM cells with a fresh CSI in every cell, and the bench takes the
-cycles per symbol from its first to its last output beat. On the RTL with the
-unweighted strips the run reports 223 mismatching beats, 200 of them in
-``weighted``, which is the count the reference model gives for that rule.
+Each listed symbol sits in a two-cell block with its own scale, and the
+block's second symbol repeats the point with the weights swapped. The other
+blocks use scales of 8 to 14, which keep most LLRs of the heavily weighted
+symbols below saturation. The ``rotated_workload`` case holds three
+back-to-back blocks of 40 rotated 256-QAM cells with a fresh CSI in every cell,
+and the bench takes the cycles per symbol from its first to its last output
+beat.
+
+On the RTL with the unweighted strips the run reports 177 mismatching beats,
+159 in ``weighted`` and 18 in ``rotated_workload``. These are the counts the
+reference model gives when its line search is replaced by the unweighted
+strips, and every other run passes on that RTL.
 
 The set reload case loads a QPSK set into set 1 and leaves set 0 cleared. Two
 64-QAM symbols of set 0 keep the candidate generator busy for 32 cycles while a
@@ -105,26 +114,61 @@ Surviving mutants
 -----------------
 
 The sign-off's mutant check (``signoff run signoff/sittang_demap.toml --only
-mutants``) leaves two mutants alive in every run of the bench. Neither changes
-a port under any input sequence.
+mutants``) leaves two mutants alive in every run of the bench, and a third in
+some runs. None of them changes a port under any input sequence.
 
-``u_transform.product_valid`` stuck at 1 (``rtl/demap_transform.sv`` line 291,
-survivor 23 of the ``all`` draw) changes only when ``turned_high`` loads and
-when ``turn_valid`` is high. These registers are read in two places. The
-``column`` register loads in cycles with ``turn_valid`` high and ``turn_last``
-low, and the write-back into the job queue happens in cycles with both high.
-A symbol that needs the multipliers always passes the stage as two cycles,
-first with ``turn_last`` low and then with it high, because ``sym_ready`` drops
-for one cycle after such a symbol is accepted. The mutant adds loads of
-``turned_high`` and ``column`` in idle cycles only. Before each write-back, both
-are loaded again from the same products in the same cycles as in the design, so
-the queue receives the same column and row.
+Bit 1 of a partial sum in the weight square (``rtl/demap_line_search.sv``,
+function ``square``, survivor 20 of the ``all`` draw) stuck at 0 changes
+nothing, because that bit is 0 in every partial sum. The square adds c[0] at
+bit 0, every other c[i] at bit 2i and every cross product at bit i + j + 1,
+which is 2 or more. Bit 0 takes a single term and never carries, so no term
+and no carry reaches bit 1.
 
-``queue_valid[read_pointer]`` stuck at 1 in ``job_valid`` (line 212, survivor
-108 of the ``control`` draw) leaves ``job_valid = queue_done[read_pointer]``.
-An entry becomes done either when it is accepted, together with its valid bit,
-or when the multipliers write back its indices. The write-back goes to the entry
-that the symbol took when it was accepted, and that entry cannot be popped
-before it is done. A pop and reset clear both bits. So no entry is ever done
-without being valid, and the AND with the valid bit never changes
-``job_valid``.
+``queue_valid[read_pointer]`` stuck at 1 in ``job_valid``
+(``rtl/demap_transform.sv``, survivor 111 of the ``control`` draw) leaves
+``job_valid = queue_done[read_pointer]``. An entry becomes done either when it
+is accepted, together with its valid bit, when the multipliers write back its
+window indices, or when the line search has written its column lines. Both
+write-backs go to the entry that the symbol took when it was accepted, and
+that entry cannot be popped before it is done. A pop and reset clear both
+bits. So no entry is ever done without being valid, and the AND with the valid
+bit never changes ``job_valid``.
+
+``item_config`` stuck at 0 in ``~item_config`` (``rtl/demap_qdelay.sv``,
+mutant 98 of the ``control`` draw) survives in some runs and is set aside by
+rule in others. It lets a configuration word load the pairing registers
+(``block_rotated``, ``first_q``, ``first_csi`` and the previous cell).
+Configuration words reach the pairing unit only between blocks, and the next
+cell is then always a block start, which loads all of these registers again
+before any of them is read.
+
+``u_transform.product_valid`` stuck at 1, a survivor before the line search
+was added, is now caught by ``+test=weighted``, because a stray valid loads a
+wrong position into the line search.
+
+We also ran the draws of ``--seed 2`` to ``--seed 7`` and looked at their
+mutants in the line search. Three of them survived until the listed symbols
+were added: the last Booth digit of the column base taking a carry from below,
+bit 12 of three times the column divisor lost when bit 3 of w_Q is set, and
+bit 0 of the weight difference stuck at 1 in its negation. The line-search
+mutants that survive those draws change no port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Why no port changes
+   * - ``first_row`` in ``demap_line_search`` without reset
+     - It is read only while ``accumulating`` is high. A reset clears
+       ``accumulating``, and ``first_row`` takes the cleared
+       ``first_column`` at the next edge.
+   * - ``setup`` stuck at 1 as the load enable of ``divisor_row``
+     - The weights change only at ``start``, which cannot come before the
+       column lines are taken, after the division has ended. Reloading the
+       divisor in every cycle gives the same value.
+   * - The load enable of ``slope`` in ``demap_candidates`` stuck at 1 or
+       inverted
+     - A read never issues in two consecutive cycles, so ``slope`` is loaded
+       with the same job slope in the idle cycle before every read 0 and
+       read 4.

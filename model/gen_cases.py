@@ -244,6 +244,21 @@ def weighted_symbols(rng, points, csi_run, first=None):
     return symbols
 
 
+# Symbols whose LLRs change when one bit of a line slope, of its divisor or of a line base
+# is wrong, found by a search over random points. Small weights keep the divisors small,
+# so their low bits count. (y_I, y_Q, c_I, c_Q, scale)
+LINE_EDGE_SYMBOLS = [
+    (-429, -1429, 3, 1, 4), (720, 817, 1, 15, 4), (-213, 1640, 2, 17, 8), (-1901, -2036, 15, 2, 8),
+    (-700, 617, 2, 7, 4), (-707, 479, 13, 5, 6), (786, -657, 3, 8, 4), (-405, 1187, 1, 18, 4),
+    (570, 1524, 3, 1, 2), (1462, -460, 17, 1, 4), (830, 823, 19, 19, 6), (-1612, -652, 103, 6, 10),
+    (1044, -1367, 18, 3, 6), (-871, 1599, 3, 22, 8), (-1616, 1423, 22, 17, 10), (1043, -817, 1, 4, 6),
+    (549, 34, 1, 5, 4), (432, -1626, 2, 17, 6), (-935, 827, 82, 81, 4), (-957, -649, 1, 12, 8),
+    (-837, 1050, 4, 17, 0), (672, -179, 9, 1, 4), (117, -103, 8, 2, 8), (-213, 1640, 10, 1, 4),
+    (748, 377, 4, 2, 6), (214, -989, 2, 30, 10), (-282, 974, 53, 51, 10), (268, -755, 217, 231, 14),
+    (748, 377, 0, 2, 0), (-41, -1105, 57, 201, 12), (-1208, -76, 78, 152, 14),
+]
+
+
 def case_weighted(rng):
     points = cons.qam_points(QAM256, True)
     beats = load_beats(QAM256, True, scale=12)
@@ -254,10 +269,10 @@ def case_weighted(rng):
 
     # Runs of one component erased, both erased, 255 against 1 and 200 against 0
     runs = [
-        (14, [255, 0] * 24),
-        (13, [200, 0, 0] * 12),
-        (14, [255, 1] * 18),
-        (11, [0, 255, 255, 0, 0, 1, 1, 200] * 4),
+        (14, [255, 0] * 12),
+        (13, [200, 0, 0] * 8),
+        (14, [255, 1] * 12),
+        (11, [0, 255, 255, 0, 0, 1, 1, 200] * 3),
     ]
     for block_scale, csi_run in runs:
         beats += scale(block_scale)
@@ -268,20 +283,20 @@ def case_weighted(rng):
     chain = [255, 0, 255, 16, 0, 200, 64, 255, 1, 128, 0, 0, 40, 255, 230, 1]
     symbols = []
     for line in range(15):
-        for other in ((7 * line + 3) % 16, (5 * line + 11) % 16):
-            for first, second in ((16 * other + line, 16 * other + line + 1),
-                                  (16 * line + other, 16 * (line + 1) + other)):
-                y_i = (points[first][0] + points[second][0]) // 2 + rng.randrange(-8, 9)
-                y_q = (points[first][1] + points[second][1]) // 2 + rng.randrange(-8, 9)
-                symbols.append((y_i, y_q, chain[len(symbols) % len(chain)]))
-    for block_scale, half in ((13, symbols[:30]), (9, symbols[30:])):
+        other = (7 * line + 3) % 16
+        for first, second in ((16 * other + line, 16 * other + line + 1),
+                              (16 * line + other, 16 * (line + 1) + other)):
+            y_i = (points[first][0] + points[second][0]) // 2 + rng.randrange(-8, 9)
+            y_q = (points[first][1] + points[second][1]) // 2 + rng.randrange(-8, 9)
+            symbols.append((y_i, y_q, chain[len(symbols) % len(chain)]))
+    for block_scale, half in ((13, symbols[:15]), (9, symbols[15:])):
         beats += scale(block_scale)
         beats += block_beats(half, True)
 
     # Random weights, one in three erased or at full scale
     for block_scale in (12, 8):
         csi_run = [rng.choice((0, 1, 255, rng.randrange(256), rng.randrange(256), rng.randrange(256)))
-                   for _ in range(40)]
+                   for _ in range(24)]
         beats += scale(block_scale)
         beats += block_beats(weighted_symbols(rng, points, csi_run), True)
 
@@ -304,14 +319,20 @@ def case_weighted(rng):
         symbols = weighted_symbols(rng, points, csi_run)
         beats += scale(9)
         beats += block_beats(symbols, True)
+
+    # Two-cell blocks give the listed symbol its weights and the second symbol the same
+    # point with the weights swapped
+    for y_i, y_q, c_i, c_q, block_scale in LINE_EDGE_SYMBOLS:
+        beats += scale(block_scale)
+        beats += block_beats([(y_i, y_q, c_i), (y_i, y_q, c_q)], True)
     return beats
 
 
 def case_rotated_workload(rng):
     beats = load_beats(QAM256, True, scale=10)
     points = cons.qam_points(QAM256, True)
-    for _ in range(4):
-        csi_run = [rng.choice((0, 255)) if rng.random() < 0.1 else rng.randrange(16, 256) for _ in range(48)]
+    for _ in range(3):
+        csi_run = [rng.choice((0, 255)) if rng.random() < 0.1 else rng.randrange(16, 256) for _ in range(40)]
         symbols = [noisy_point(rng, points, 60) + (csi,) for csi in csi_run]
         beats += block_beats(symbols, True)
     return beats

@@ -16,10 +16,10 @@ module sittang_demap_tb;
   // The specification bounds only the drain. The bench allows 16 cycles from a cell's
   // acceptance to its symbol's first table read for the input register, pairing, buffer
   // write and swap, buffer read, configuration stage, transform and candidate issue.
-  // Rotated 256-QAM also finds its line slopes before the first read. That work overlaps
-  // the previous symbol's 16 issue cycles in a stream, so it gets one symbol time more.
+  // Rotated 256-QAM gets 6 cycles more, because its line slopes and bases take that much
+  // longer than the window estimate of the 1024-NUC, the other user of the transform.
   localparam int FRONT_CYCLES = 16;
-  localparam int LINE_CYCLES  = 16;
+  localparam int LINE_CYCLES  = 6;
   localparam int DRAIN_CYCLES = 14;    // last table read to m_axis_tvalid
 
   // PACKET FIELDS
