@@ -222,8 +222,10 @@ Q-delay weights. The slopes and line bases take 12 cycles from the symbol's
 acceptance by the transform (squares, 8 radix-4 division steps, digit-serial
 bases), so in a stream they are ready while the previous symbol issues. They
 add nothing to the lanes' running minimum or to the drain. The line search
-holds one rotated symbol from acceptance until its read 0, and the transform
-accepts no symbol of any mode meanwhile. With
+holds one rotated symbol from acceptance until the cycle after its read 0, and
+the transform accepts no symbol of any mode meanwhile. The next rotated symbol
+is accepted two cycles after that read 0 at the earliest, and its lines are
+ready two cycles before the reads of the symbol ahead of it end. With
 equal weights both slopes are 0, and the reads give row v0 and column u0 as
 the unweighted strips of the paper do.
 
@@ -548,8 +550,8 @@ A rotated 256-QAM symbol makes its first read at least 12 cycles after the
 transform accepts it, against 6 for the other modes that use the transform's
 multipliers. From an idle pipeline, a rotated 256-QAM cell reaches
 ``m_axis_tvalid`` 48 cycles after its acceptance. The drain stays 14 cycles.
-After a switch away from rotated 256-QAM, the first symbol of the new mode
-waits until the last rotated symbol has made its read 0.
+After a switch away from rotated 256-QAM, the first symbol of the new mode is
+accepted two cycles after the last rotated symbol's read 0 at the earliest.
 
 The worst case of 16 cycles gives 8.75 Mcells/s against the 7.6 Mcells/s of an
 8 MHz 32K DVB-T2 channel. The input side takes one beat per cycle, plus one

@@ -179,11 +179,14 @@ module demap_candidates
   assign column_taken = issue & rotated_job & (read_index == 3'd0);
   assign row_taken = issue & rotated_job & (read_index == 3'd4);
 
+  // The cursor steps on every cycle without a gap rather than on issue, to keep
+  // issue off its enables. Within a job such a cycle always issues, and one that
+  // does not is waiting for read 0, which starts again from the column base.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cursor <= '0;
       slope <= '0;
-    end else if (issue && rotated_job) begin
+    end else if (!gap) begin
       cursor <= cursor_now - (25'(slope_now) <<< 2);
       slope <= slope_now;
     end
@@ -286,6 +289,9 @@ module demap_candidates
   end
 
   // STAGE R: ADDRESS TO THE BANKS
+  // Addresses, plan and context are loaded every cycle and only the valid bits
+  // follow issue, to keep its fanout small. The banks ignore the address
+  // without rd_en, and every later use is qualified by read0_valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= '0;
@@ -297,13 +303,11 @@ module demap_candidates
     end else begin
       rd_en <= {BANKS{issue}};
       read0_valid <= issue;
-      if (issue) begin
-        for (int bank = 0; bank < BANKS; bank++)
-          rd_addr[bank] <= {job_set, plan_word[bank]};
-        read0 <= plan;
-        context0 <= job_context;
-        read0_set <= job_set;
-      end
+      for (int bank = 0; bank < BANKS; bank++)
+        rd_addr[bank] <= {job_set, plan_word[bank]};
+      read0 <= plan;
+      context0 <= job_context;
+      read0_set <= job_set;
     end
   end
 

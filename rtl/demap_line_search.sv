@@ -13,7 +13,7 @@ module demap_line_search #(
   output logic               held_next,          // a symbol is held in the next cycle
   input  logic               position_valid,     // P three cycles after start, then Q
   input  logic               position_last,      // Q
-  input  logic signed [16:0] position,           // t >>> 8, P and then Q
+  input  logic signed [16:0] position,           // (t >>> 8) + 1408, P and then Q
 
   // LINES TO THE CANDIDATE GENERATOR
   output logic               done,               // column lines ready next cycle for done_tag
@@ -31,6 +31,7 @@ module demap_line_search #(
   localparam int LOW_W = SUM_W / 2;              // lower half of a split sum
 
   logic                     held;
+  logic                     taken;               // column_taken, one cycle later
   logic [TAG_W-1:0]         tag;
   logic [15:0]              weight_i;            // c_I^2
   logic [15:0]              weight_q;            // c_Q^2
@@ -175,16 +176,20 @@ module demap_line_search #(
   endfunction
 
   // SEQUENCE
-  // The symbol is held from acceptance until its column lines are taken at
-  // read 0. The row lines are copied on the last row step, at least 13 cycles
-  // after that read 0, so read 4 of the symbol before has taken its own.
+  // The symbol is held from acceptance until the cycle after its column lines
+  // are taken at read 0. The release uses the registered read 0, because
+  // column_taken comes from the issue logic of the candidate generator and
+  // would otherwise reach sym_ready of the transform in the same cycle.
+  // The row lines are copied on the last row step, at least 14 cycles after
+  // that read 0, so read 4 of the symbol before has taken its own.
   // The column steps start as soon as P is known, since Q enters on the last
   // step alone, and the row steps follow one cycle later.
-  assign held_next = start | (held & ~column_taken);
+  assign held_next = start | (held & ~taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 1'b0;
+      taken <= 1'b0;
       tag <= '0;
       setup <= 1'b0;
       dividing <= 1'b0;
@@ -199,6 +204,7 @@ module demap_line_search #(
       row_ready <= 1'b0;
     end else begin
       held <= held_next;
+      taken <= column_taken;
       if (start)
         tag <= start_tag;
       setup <= start;
@@ -298,9 +304,9 @@ module demap_line_search #(
       offset_q <= '0;
     end else if (position_valid) begin
       if (position_last)
-        offset_q <= position + 17'sd1408;
+        offset_q <= position;
       else
-        offset_i <= position + 17'sd1408;
+        offset_i <= position;
     end
   end
 

@@ -103,13 +103,15 @@ module demap_transform
   logic [POINTER_W-1:0] product_tag;
   logic                 product_fold;
   logic signed [23:0]   product_a;
-  logic signed [23:0]   product_b;
+  logic signed [23:0]   product_b;        // inverted for t_Q of rotated 256-QAM
+  logic                 product_subtract;
 
   logic                 turn_valid;
   logic                 turn_last;
   logic [POINTER_W-1:0] turn_tag;
   logic                 turn_fold;
   logic signed [24:0]   turned;
+  logic signed [24:0]   biased;           // t + (1408 << 8)
   logic signed [9:0]    turned_high;      // t >>> 15
   logic [4:0]           column;
 
@@ -144,6 +146,24 @@ module demap_transform
       next_pointer = pointer + POINTER_W'(1);
   endfunction
 
+  // a + b + carry + (1408 << 8), one carry-save row and one add
+  function automatic logic [24:0] sum_with_offset(
+    input logic [23:0] first,
+    input logic [23:0] second,
+    input logic        carry
+  );
+    logic [24:0] first_term;
+    logic [24:0] second_term;
+    logic [24:0] partial;
+    logic [24:0] carries;
+    first_term = 25'($signed(first));
+    second_term = 25'($signed(second));
+    partial = first_term ^ second_term ^ (25'(1408) << 8);
+    carries = {(first_term[23:0] & second_term[23:0])
+               | ((first_term[23:0] | second_term[23:0]) & (24'(1408) << 8)), carry};
+    sum_with_offset = partial + carries;
+  endfunction
+
   // HANDSHAKES
   assign accept = sym_valid & sym_ready;
   assign pop = job_valid & job_ready;
@@ -165,9 +185,13 @@ module demap_transform
   // for two cycles and blocks the input for one. It issues for at least eight
   // cycles, so this costs no throughput. Other symbols are taken every cycle,
   // so the queue refills after a gap in the stream.
-  // The line search holds one rotated 256-QAM symbol from acceptance until its
-  // first read, and no symbol is taken meanwhile. The next one then has the 16
-  // cycles of that symbol's reads to get its lines, and needs 12.
+  // The line search holds one rotated 256-QAM symbol from acceptance until the
+  // cycle after its first read, and no symbol is taken meanwhile. The next one
+  // is then accepted two cycles after that read at the earliest, and its lines
+  // are ready 12 cycles later, two cycles before the reads ahead of it end.
+  // The ready flop counts a pop one cycle late, so job_ready of the candidate
+  // generator does not return to it in the same cycle. The queue still holds
+  // three symbols when this delays an acceptance, so no read is lost.
   assign held_next = held + COUNT_W'(accept) - COUNT_W'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,7 +200,7 @@ module demap_transform
       sym_ready <= 1'b0;
     end else begin
       held <= held_next;
-      sym_ready <= !(accept && two_phase) && held_next < COUNT_W'(DEPTH) && !line_held_next;
+      sym_ready <= !(accept && two_phase) && held + COUNT_W'(accept) < COUNT_W'(DEPTH) && !line_held_next;
     end
   end
 
@@ -312,23 +336,30 @@ module demap_transform
       product_fold <= 1'b0;
       product_a <= '0;
       product_b <= '0;
+      product_subtract <= 1'b0;
     end else begin
       product_valid <= half_valid;
       product_last <= half_last;
       product_tag <= half_tag;
       product_fold <= half_fold;
+      product_subtract <= half_last && !half_fold;
       if (half_valid) begin
         product_a <= (24'(half_a_high) <<< 6) + 24'(half_a_low);
-        product_b <= (24'(half_b_high) <<< 6) + 24'(half_b_low);
+        product_b <= ((24'(half_b_high) <<< 6) + 24'(half_b_low)) ^ {24{half_last && !half_fold}};
       end
     end
   end
 
   // TRANSFORMED POINT
-  // Only t >>> 15 is kept, the low bits matter for the carry alone. The line
-  // search takes t >>> 8 of a rotated symbol before this register.
-  assign turned = (product_last && !product_fold) ? 25'(product_a) - 25'(product_b)
-                                                  : 25'(product_a) + 25'(product_b);
+  // Only t >>> 15 is kept, the low bits matter for the carry alone. B y_I of
+  // t_Q arrives inverted from the stage before, so a subtraction is an add with
+  // a carry in and no select reaches the adders.
+  assign turned = 25'(product_a) + 25'(product_b) + 25'(product_subtract);
+
+  // The line search takes (t >>> 8) + 1408 of a rotated symbol before this
+  // register. The offset is added here as a third operand, so the path has one
+  // carry chain. With |t| <= 2^23 the sum stays within 25 bits.
+  assign biased = sum_with_offset(product_a, product_b, product_subtract);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -368,7 +399,7 @@ module demap_transform
     .held_next      (line_held_next),
     .position_valid (product_valid & ~product_fold),
     .position_last  (product_last),
-    .position       (turned[24:8]),
+    .position       (biased[24:8]),
     .done           (line_done),
     .done_tag       (line_tag),
     .column_base    (job_column_base),
