@@ -566,11 +566,11 @@ Size
 
 The plan estimated about 31,000 standard cells, with about 4,000 scan flops.
 At LANES = 4, the lowest setting, the scan netlist of the final RTL holds
-41,239 cells with 682,780 um2 of cell area, 5,774 of them flops, beside six
+40,885 cells with 679,681 um2 of cell area, 5,776 of them flops, beside six
 SRAM macros of 343,656 um2. This measured count is the planned size. Before
 the weighted line search it was 35,731 cells and 5,342 flops (runs place-2 to
 route-5), which was already 15% above the estimate, and the line search added
-5,508 cells and 432 flops. No logic was added to reach a figure, and no
+5,154 cells and 434 flops. No logic was added to reach a figure, and no
 function was cut to meet one. The scan netlist is the synthesized netlist as the
 floorplan stage counts it, with ABC's buffers removed, one tie cell for every
 tied pin and every flop replaced by its scan version.
@@ -578,13 +578,13 @@ tied pin and every flop replaced by its scan version.
 The split by unit comes from ``make unit-sizes``. It synthesizes every unit of
 the top as its own module with the flow's Liberty, don't-use list and ABC
 script, and counts each the way the floorplan stage does. Logic is not shared or
-merged across unit boundaries there, so the units add up to 44,636 cells, 8.2%
-more than the flat netlist, and to 5,895 flops against 5,774. Most of the flop
+merged across unit boundaries there, so the units add up to 44,571 cells, 9.0%
+more than the flat netlist, and to 5,897 flops against 5,776. Most of the flop
 difference is in the lanes. The flat netlist keeps one set of weight, valid and
 separable registers for all four lanes where the RTL gives each lane its own,
 and it drops label bits that are constant in a lane. We use the shares for the
 split and the flat netlist for the total. The figures are those of the RTL of
-commit e37f67a, the RTL of run route-6.
+commit 9d68451, the RTL of run route-7.
 
 .. list-table::
    :header-rows: 1
@@ -598,34 +598,34 @@ commit e37f67a, the RTL of run route-6.
      - Share
    * - ``demap_lane``
      - 4
-     - 10,440
+     - 10,556
      - 832
-     - 141,311
-     - 23.4%
+     - 141,877
+     - 23.7%
    * - ``demap_min_tree``
      - 1
-     - 9,269
+     - 9,321
      - 1,149
-     - 141,485
-     - 20.8%
+     - 142,957
+     - 20.9%
    * - ``demap_transform``
      - 1
-     - 8,856
-     - 840
-     - 125,679
+     - 8,806
+     - 842
+     - 125,813
      - 19.8%
    * - of which ``demap_line_search``
      -
-     - 4,877
-     - 385
-     - 64,265
-     - 10.9%
+     - 4,738
+     - 386
+     - 63,522
+     - 10.6%
    * - ``demap_llr``
      - 1
-     - 5,422
+     - 5,352
      - 400
-     - 68,657
-     - 12.1%
+     - 68,288
+     - 12.0%
    * - ``demap_output_fifo``
      - 1
      - 3,683
@@ -634,10 +634,10 @@ commit e37f67a, the RTL of run route-6.
      - 8.3%
    * - ``demap_candidates``
      - 1
-     - 2,719
+     - 2,600
      - 434
-     - 48,737
-     - 6.1%
+     - 47,155
+     - 5.8%
    * - ``demap_point_table``
      - 1
      - 1,542
@@ -646,9 +646,9 @@ commit e37f67a, the RTL of run route-6.
      - 3.5%
    * - ``demap_cell_buffer``
      - 1
-     - 1,258
+     - 1,262
      - 291
-     - 26,569
+     - 26,669
      - 2.8%
    * - ``demap_qdelay``
      - 1
@@ -658,9 +658,9 @@ commit e37f67a, the RTL of run route-6.
      - 1.5%
    * - ``demap_input``
      - 1
-     - 420
+     - 422
      - 179
-     - 13,343
+     - 13,354
      - 0.9%
    * - ``demap_config``
      - 1
@@ -676,28 +676,28 @@ commit e37f67a, the RTL of run route-6.
      - 0.2%
    * - Sum of the units
      - 16
-     - 44,636
-     - 5,895
-     - 715,909
+     - 44,571
+     - 5,897
+     - 716,241
      - 100%
    * - Flat scan netlist
      -
-     - 41,239
-     - 5,774
-     - 682,780
+     - 40,885
+     - 5,776
+     - 679,681
      -
 
 The four 64x64 banks sit in ``demap_point_table`` and the two 256x48 buffers in
 ``demap_cell_buffer``. Their macro area is not in the table.
 
-The estimate was not split by unit. The 1,774 flops above its 4,000 are about
+The estimate was not split by unit. The 1,776 flops above its 4,000 are about
 117,000 um2 of scan flops, and five units hold 84% of the cells. Each is large
 for a reason that the function or the cycle fixes.
 
 * ``demap_lane``. Each lane forms two 8 x 12-bit weight products with their
   rounding, two 11-bit squares and a saturated 23-bit sum in the four register
   stages R+4 to R+7, and the label, valid and separable flags travel with the
-  candidate. Four lanes make 23% of the cells.
+  candidate. Four lanes make 24% of the cells.
 * ``demap_min_tree``. There are 24 running minima, one for each of 12 bits and
   each bit value, each 23 bits wide with its own compare and select in one
   cycle. The tree also registers the lane distances twice, at its input and as
@@ -718,5 +718,5 @@ for a reason that the function or the cycle fixes.
   pipeline never stalls. Fifteen entries sit behind clock gates, and a 15-to-1
   read multiplexer feeds the head register.
 
-The candidate generator grew by about 900 cells with the line search, for the
+The candidate generator grew by about 800 cells with the line search, for the
 per-bank line values, clamps and address registers.

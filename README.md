@@ -45,7 +45,7 @@ parasitics; the bench figures come from the same run.
 | Throughput, 64-candidate cells | <= 16 cycles per cell | 16.000 (`FIGURE cell_cycles`) | bench |
 | LLRs against the reference model | bit-exact | 11 of 11 bench runs pass, on RTL and both netlists | route-5 sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.7%, 99.7%; 29 of 30 and 19 of 20 | route-5 sign-off |
-| Size | about 31,000 cells estimated, LANES 4 to 6; planned size corrected to the measured count | **41,239** cells in the scan netlist at LANES = 4 (5,774 flops, 682,780 um2), by unit in the specification; 35,731 before the line search | synthesis of e37f67a, `make unit-sizes` |
+| Size | about 31,000 cells estimated, LANES 4 to 6; planned size corrected to the measured count | **40,885** cells in the scan netlist at LANES = 4 (5,776 flops, 679,681 um2), by unit in the specification; 35,731 before the line search | synthesis of 9d68451, `make unit-sizes` |
 
 LANES is 4, the lowest setting, because the cell count already exceeds the estimate there. The
 DRC figure is for the kit's main deck. Its extra rules and the density rules were not run, as
@@ -85,6 +85,6 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
   stopped at the global-route gate (-0.546 ns at the slow corner) on the offset sums of the line
   search, the read-register loads of the candidate generator and the held-symbol release, with
   the new logic spread over the logic band (`runs/route6_gate.rst`).
-- The cell count is 41,239 in the scan netlist at LANES = 4, 33% above the plan's estimate of
+- The cell count is 40,885 in the scan netlist at LANES = 4, 32% above the plan's estimate of
   about 31,000. The specification now takes the measured count as the planned size, with a
   table by unit (`make unit-sizes`).
