@@ -59,8 +59,8 @@ route-4 was the first on the fixed outline, and its placement gave 52.8% over th
 core.
 
 The weighted line search came into the RTL after freeze, and the outline, notch, pins and macro
-places stayed as they were. The scan netlist grew to 682,780 um2 (41,239 cells), and the
-placement of run route-6 reached 56.9% over the L-shaped core. The table above keeps the
+places stayed as they were. The scan netlist grew to 679,681 um2 (40,885 cells), and the
+placement of run route-7 reached 56.6% over the L-shaped core. The table above keeps the
 frozen netlist's figures, from which the outline was derived, and utilization is reported as
 measured from here on.
 

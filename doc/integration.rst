@@ -327,8 +327,9 @@ obstruction or shape of the GDS top cell lies in the notch. It does not cover:
 Known limits
 ------------
 
-* The block is not signed off as a whole. Two items stay open in ``signoff/pending``: the
-  weighted strips of rotated 256-QAM and the cell count against the estimate.
+* The figures marked route-5 belong to the RTL before the weighted line search of rotated
+  256-QAM. The views of the current RTL come from its first signed-off run, and until then
+  ``signoff/pending`` lists the line search as not yet run on netlists.
 * No chip-level run has placed four instances, so abutment, the notch and the supply hook-up are
   checked on one instance only.
 * The abstract's ``SIZE`` is the bounding box, and tools that ignore the overlap layer see the

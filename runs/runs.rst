@@ -109,3 +109,13 @@ figures use ideal clocks and estimated wires. Area is the placed standard-cell a
      - not run
      - not measured
      - ``route6_gate.rst``
+   * - route-7
+     - 9d68451
+     - sign-off, SIGNOFF PASS
+     - +0.069
+     - 0
+     - +0.031
+     - 0
+     - 0 (router), 0 (deck)
+     - 797,338
+     - ``route7_signoff.rst``

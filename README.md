@@ -8,48 +8,47 @@ constellation point set (QPSK to 256-QAM, rotated or not, a 1024-point 2D NUC an
 six-bit max-log LLRs per cell on an AXI4-Stream output. Four instances stand in one column of
 the chip and chain their status by abutment.
 
-Run route-5 gave **SIGNOFF PASS** from the `signoff` command at every mode and corner, and the
-project's own checks passed on it. Since then the RTL has changed: rotated 256-QAM now chooses its
-candidates under both Q-delay weights (the specification's weighted line search), which adds
-about 5,500 cells. The first flow run on the new RTL (route-6) stopped at the global-route gate
-with -0.546 ns of setup slack (`runs/route6_gate.rst`), so the current RTL has **no signed-off
-layout yet**. The figures below are those of route-5 and its RTL unless a row says otherwise.
+Run route-7 gives **SIGNOFF PASS** from the `signoff` command at every mode and corner, and the
+project's own checks pass on the same database. Nothing is open in `signoff/pending`. Route-7 is
+the first signed-off run of the RTL with the weighted line search of rotated 256-QAM, which
+chooses the candidates under both Q-delay weights. Release 1.0 (a clean-checkout `make signoff`
+and `signoff run --release` from the release commit) has not been made yet.
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of run route-5: point-table banks in two rows, the two cell buffers side by side
+Routed layout of run route-7: point-table banks in two rows, the two cell buffers side by side
 in the south arm, logic in the band between the banks, TopMetal1 supply straps, and the notch
 at the south-east corner kept free for the L1-signalling decoder.
 
 ## Targets and results
 
-Figures of the routed block come from run route-5 (commit 6990d86, record in
-`runs/route5_signoff.rst`), judged by `signoff run --record` at every corner with extracted
+Figures of the routed block come from run route-7 (commit 9d68451, record in
+`runs/route7_signoff.rst`), judged by `signoff run --record` at every corner with extracted
 parasitics; the bench figures come from the same run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, 5% OCV, both modes, every corner | 7.14 ns (func), 40 ns (shift), slack >= 0 | +0.173 ns func slow (TNS 0), +20.233 ns shift slow | route-5 sign-off |
-| Hold, both modes, every corner | slack >= 0 | +0.025 ns (fast corner, both modes) | route-5 sign-off |
-| Port budgets (cell input, LLR output, status) | 2.9, 3.2, 3.6 ns outside | constrained as specified; inside the setup figure | route-5 sign-off |
-| Clock insertion delay, slow corner | <= 2.7 ns | 2.414 ns (registers 1.839 to 2.414 ns, SRAM clock pins included) | route-5, `make check-clock` |
-| Skew at the port registers | within the port budgets | 0.418 ns spread, 0.227 ns as sign-off measures it | route-5 |
-| Utilization over the L-shaped core | 53% | 52.8% placed (die 1,868.64 x 1,168.02 um, fixed) | route-5, `make check-floorplan` |
-| Static IR drop per rail | <= 3% | 0.156% (1.87 mV) | route-5 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | route-5 sign-off |
-| DRC (main deck), LVS | clean | 0 faults, clean | route-5 sign-off |
-| Power on the sustained workload, typical corner | no figure given | 63.9 mW | route-5 sign-off |
-| Liberty models against extracted timing | within 3% or 50 ps | worst 3 ps (slow), 2 ps (typ, fast) | route-5, `make check-liberty` |
-| Scan chains on the routed netlist | every chain shifts | 8 chains, 5,342 flops, pass | route-5, `scripts/scan_shift.py` |
+| Setup, 5% OCV, both modes, every corner | 7.14 ns (func), 40 ns (shift), slack >= 0 | +0.069 ns func slow (TNS 0), +20.129 ns shift slow | route-7 sign-off |
+| Hold, both modes, every corner | slack >= 0 | +0.031 ns (fast corner, both modes) | route-7 sign-off |
+| Port budgets (cell input, LLR output, status) | 2.9, 3.2, 3.6 ns outside | constrained as specified; inside the setup figure | route-7 sign-off |
+| Clock insertion delay, slow corner | <= 2.7 ns | 2.230 ns (registers 1.545 to 2.230 ns, SRAM clock pins included) | route-7, `make check-clock` |
+| Skew at the port registers | within the port budgets | 0.268 ns spread | route-7, `make check-clock` |
+| Utilization over the L-shaped core | 53%, fixing the outline at RTL freeze | 53% at freeze (die 1,868.64 x 1,168.02 um); 56.6% placed after the line search | route-4, route-7, `make check-floorplan` |
+| Static IR drop per rail | <= 3% | 0.16% VSS (1.90 mV), 0.13% VDD | route-7 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | route-7 sign-off |
+| DRC (main deck), LVS | clean | 0 faults, clean | route-7 sign-off |
+| Power on the sustained workload, typical corner | no figure given | 69.1 mW | route-7 sign-off |
+| Liberty models against extracted timing | within 3% or 50 ps | worst 3 ps at every corner | route-7, `make check-liberty` |
+| Scan chains on the routed netlist | every chain shifts | 8 chains, 5,776 flops, pass | route-7, `scripts/scan_shift.py` |
 | Last candidate read to output register | <= 14 cycles | 14 (RTL assertion, every bench run) | bench |
-| Throughput, 64-candidate cells | <= 16 cycles per cell | 16.000 (`FIGURE cell_cycles`) | bench |
-| LLRs against the reference model | bit-exact | 11 of 11 bench runs pass, on RTL and both netlists | route-5 sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.7%, 99.7%; 29 of 30 and 19 of 20 | route-5 sign-off |
+| Throughput, 64-candidate cells | <= 16 cycles per cell | 16.000 (`FIGURE cell_cycles`), rotated 256-QAM 16.000 (`FIGURE rotated_cell_cycles`) | route-7 sign-off |
+| LLRs against the reference model | bit-exact | 12 of 12 bench runs pass, on RTL and both netlists | route-7 sign-off |
+| Rotated 256-QAM with erased or unequal weights | max-log LLRs | every bit minimum in exact arithmetic; at most 1 LSB at scale 12 in block arithmetic | `model/search_proof.py` |
 | Size | about 31,000 cells estimated, LANES 4 to 6; planned size corrected to the measured count | **40,885** cells in the scan netlist at LANES = 4 (5,776 flops, 679,681 um2), by unit in the specification; 35,731 before the line search | synthesis of 9d68451, `make unit-sizes` |
 
 LANES is 4, the lowest setting, because the cell count already exceeds the estimate there. The
-DRC figure is for the kit's main deck. Its extra rules and the density rules were not run, as
-the sign-off configuration sets for a design of this size.
+DRC figure is for the kit's main deck. Its extra rules and the density rules were not run in the
+sign-off run, as the configuration sets for a design of this size.
 
 ## Using it
 
@@ -64,7 +63,10 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
 | `make test` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make place` | Synthesis, floorplan, grid, global and detailed placement |
 | `make signoff` | The flow to GDS and the views, `signoff run signoff/sittang_demap.toml` with every check (`SIGNOFF_FLAGS=--record` to record), then the own checks: scan shift, four-state reset, floorplan, clock, pins and Liberty models |
-| `make views` | GDS, LEF, Liberty (slow, typ, fast), SPEF and SDC in `build/flow/views` |
+| `make views` | GDS, LEF, routed netlist, Liberty (slow, typ, fast), SPEF per corner, one SDC per mode and the pin order in `build/flow/views` |
+| `make update-views` | Copies the LEF and the three Liberty models to `views/`, where they are committed as generated files |
+| `make worst-paths` | The five worst setup paths (slow) and hold paths (fast) of the functional mode |
+| `make unit-sizes` | Cells, flops and area by unit from hierarchical synthesis |
 | `make proof`, `make cases` | The search proofs; the bench cases from the reference model |
 | `make picture` | `doc/layout.png` from the newest database |
 
@@ -81,10 +83,9 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
 
 ## Not done yet
 
-- The RTL with the weighted line search has not been through the back end to sign-off. Route-6
-  stopped at the global-route gate (-0.546 ns at the slow corner) on the offset sums of the line
-  search, the read-register loads of the candidate generator and the held-symbol release, with
-  the new logic spread over the logic band (`runs/route6_gate.rst`).
-- The cell count is 40,885 in the scan netlist at LANES = 4, 32% above the plan's estimate of
-  about 31,000. The specification now takes the measured count as the planned size, with a
-  table by unit (`make unit-sizes`).
+- Release 1.0: a fresh clone of the release commit through `make signoff`, and
+  `signoff run --release`, which also plants the three slow faults of the own checks.
+- The mutant check leaves three survivors, one of them in the transform's new carry-in
+  (`doc/verification.rst`).
+- The worst setup path (+0.069 ns) is the output FIFO's enable behind the `m_axis_tready` port
+  budget; the margin is thin for a block that four instances share on one chip.
