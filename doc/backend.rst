@@ -449,11 +449,10 @@ the launching register's output, so the clock-to-output arc is not among them.
 Results
 -------
 
-These figures come from run route-5 (8 threads), which passed sign-off. Slack is in ns. Setup
-is the worst slack at the slow corner, and hold is given for both corners. The stage figures use
-the parasitics named in the first column. Sign-off's figures for every mode and corner are in
-``runs/route5_signoff.rst``, and run route-4, in which the ECO stage rerouted, in
-``runs/route4_eco.rst``.
+These figures come from run route-7 (8 threads, commit 9d68451), which passed sign-off. Slack is
+in ns. Setup is the worst slack at the slow corner, and hold is given for both corners. The stage
+figures use the parasitics named in the first column. Sign-off's figures for every mode and
+corner, the worst paths and the comparison with route-5 are in ``runs/route7_signoff.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -464,65 +463,57 @@ the parasitics named in the first column. Sign-off's figures for every mode and 
      - Setup TNS
      - Hold slow
      - Hold fast
-   * - ``4_cts``, placement estimate, flow constraints
-     - 91 s
-     - +0.038
+   * - ``3_place``, placement estimate, flow constraints
+     - 146 s
+     - +0.073
      - 0
-     - +0.109
+     - +0.083
+     - +0.049
+   * - ``4_cts``, placement estimate, flow constraints
+     - 152 s
+     - +0.051
+     - 0
+     - +0.216
      - +0.050
    * - ``5_route`` at global route, before repair
      -
-     - -5.359
-     - -278.6
-     - -0.121
-     - -0.098
+     - -3.842
+     - -244.6
+     - +0.083
+     - -0.060
    * - ``5_route`` at global route, after repair and SRAM driver sizing
      -
-     - +0.018
-     - 0
-     - +0.098
-     - +0.028
+     - -0.018
+     - -0.018
+     - +0.166
+     - +0.050
    * - ``5_route`` routed, extracted (nominal), flow constraints
-     - 3,071 s
-     - +0.238
+     - 3,816 s
+     - -0.028
+     - -0.028
+     - +0.158
+     - -0.054
+   * - ``5_eco``, extracted per corner, functional mode, before repair
+     - 29 s
+     - -0.109
+     - -0.402
+     - +0.146
+     - -0.037
+   * - ``5_eco`` after repair and reroute
+     - 648 s
+     - +0.047
      - 0
-     - +0.144
-     - +0.016
-   * - ``5_eco``, extracted per corner, functional mode
-     - 27 s and 57 s
-     - +0.151
-     - 0
-     - +0.170
-     - +0.025
+     - +0.146
+     - +0.031
    * - sign-off, functional mode, extracted per corner
      -
-     - +0.173
+     - +0.069
      - 0
-     - +0.170
-     - +0.025
+     - +0.146
+     - +0.031
 
-Global routing ended with no overflow. Repair on the global routes added 120 buffers for slew
-and capacitance, 3 for setup and 25 for hold, and resized 83 cells. The SRAM input sizing raised
-46 drivers. Detailed routing went from 10,841 violations to none, and one antenna round after it
-added 47 diodes and left none. The ECO stage found nothing to repair.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock figure, slow corner
-     - After the tree
-     - Routed and extracted
-   * - Register insertion delay (late)
-     - 1.902 to 2.186 ns, mean 2.077 ns
-     - 1.839 to 2.414 ns, mean 2.021 ns
-   * - Spread of the registers on port paths
-     -
-     - 0.418 ns
-   * - SRAM clock ahead of its read registers
-     - 0.47 to 0.55 ns
-     -
-   * - Sign-off's clock latency and port skew
-     -
-     - 1.924 and 0.227 ns
-
-The routed figures of the second column are those of ``make check-clock``.
+Global routing ended with no overflow. Repair on the global routes added 139 buffers for slew
+and capacitance, 29 for setup and 46 for hold, and resized 103 cells. The SRAM input sizing
+found 88 inputs above 0.42 ns in its first round and 1 in its last. Detailed routing went from
+11,797 violations to none, and two antenna rounds added 119 diodes. The ECO stage resized 3
+cells, swapped one pin pair, added 15 hold buffers and rerouted 78 nets with the 68 trunk nets.

@@ -6,10 +6,9 @@ one supply pair. The chip places four instances in one column, one per RF channe
 time deinterleavers to the west and the LDPC decoders to the east. These notes give what the
 chip must do so that the instances work as the specification says.
 
-Figures marked route-5 come from the current database, run route-5 (commit 6990d86), and its
-views as ``make views`` writes them today. The design will still change, so each of them is
-taken again from the final run. Cells that say *final run* are filled in from that run's
-records and are empty until then.
+Figures marked route-7 come from the signed-off database of the current RTL, run route-7
+(commit 9d68451), and its views as ``make views`` writes them. Figures marked route-5 belong to
+the RTL before the weighted line search and are kept for comparison.
 
 Placement and abutment
 ----------------------
@@ -57,7 +56,7 @@ east offsets are the same in every instance.
 
    * - Edge
      - Pins
-     - Where (route-5)
+     - Where (route-5 and route-7)
    * - west
      - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tready``
      - centred at y = 276.8 um, in the south arm
@@ -94,23 +93,23 @@ timing with the models is exact once the tree is built.
    * - Figure
      - Limit
      - Route-5
-     - Final run
+     - Route-7
    * - Insertion delay, latest register or SRAM, slow corner
      - 2.7 ns
      - 2.414 ns (``make check-clock``)
-     -
+     - 2.230 ns (``make check-clock``)
    * - Register latency, slow corner
      -
      - 1.839 to 2.414 ns, mean 2.021 ns
-     -
+     - 1.545 to 2.230 ns, mean 1.750 ns
    * - Mean latency as sign-off measures it, slow, typical, fast
      -
      - 1.924, 1.243, 0.868 ns
-     -
+     - 1.666, 1.085, 0.758 ns
    * - Spread of the registers at ports, slow corner
      - 0.5 ns
      - 0.418 ns
-     -
+     - 0.268 ns
 
 The status and scan chains cross from one instance to the next with no wire between them. Each
 end of the crossing may take 3.34 ns inside its block (the period less 3.6 ns outside and the
@@ -199,19 +198,19 @@ the figure below.
    * - Figure, typical corner, sustained workload
      - Share
      - Route-5
-     - Final run
+     - Route-7
    * - Static drop, ``VSS``
      - 1%
      - 0.156% (1.87 mV)
-     -
+     - 0.16% (1.90 mV)
    * - Static drop, ``VDD``
      - 1%
      - 0.139% (1.67 mV)
-     -
+     - 0.13% (1.56 mV)
    * - Power of one instance
      -
      - 63.9 mW
-     -
+     - 69.1 mW
 
 Views
 -----
@@ -293,19 +292,19 @@ are held to the same rule.
    * - Corner
      - Worst difference, route-5
      - Where (limit)
-     - Final run
+     - Route-7, where (limit)
    * - slow
      - 3 ps
      - ``scan_out[4]`` setup (99 ps)
-     -
+     - 3 ps, ``scan_out[5]`` setup (110 ps)
    * - typical
      - 2 ps
      - ``scan_out[4]`` setup (62 ps)
-     -
+     - 3 ps, ``status_out[7]`` setup (67 ps)
    * - fast
      - 2 ps
      - ``scan_out[4]`` setup (50 ps)
-     -
+     - 3 ps, ``scan_out[4]`` setup (50 ps)
 
 ``make check-pins`` holds the abstract to the pin order and to the GDS. It checks that every
 pin of the order is in the abstract on its edge, in order, and that nothing else is. It checks
@@ -327,9 +326,7 @@ obstruction or shape of the GDS top cell lies in the notch. It does not cover:
 Known limits
 ------------
 
-* The figures marked route-5 belong to the RTL before the weighted line search of rotated
-  256-QAM. The views of the current RTL come from its first signed-off run, and until then
-  ``signoff/pending`` lists the line search as not yet run on netlists.
+* Release 1.0 has not been made yet. The views in ``views/`` are those of run route-7.
 * No chip-level run has placed four instances, so abutment, the notch and the supply hook-up are
   checked on one instance only.
 * The abstract's ``SIZE`` is the bounding box, and tools that ignore the overlap layer see the
