@@ -50,7 +50,8 @@ Runs
    * - ``+test=workload``
      - Case ``workload``, prints ``FIGURE cell_cycles`` and fails above 16
    * - ``+test=nuc``
-     - Case ``nuc_axes``
+     - Case ``nuc_axes``, which ends with a block loaded with A = 621 and
+       B = 17
    * - ``+test=strips``
      - Case ``strips``
    * - ``+test=drain``
@@ -81,6 +82,10 @@ own:
 * 31 listed symbols whose LLRs change when one bit of a line slope, of its
   divisor or of a line base is wrong, most of them with weights below 32 so
   that the divisors are small
+* 7 listed symbols whose LLRs change when t_I is one too large, three with
+  equal weights and t_I = -1 modulo 2^16, where every row takes the next
+  column, and four with unequal weights and t_I = -1 modulo 2^8, where P moves
+  one line
 
 Each listed symbol sits in a two-cell block with its own scale, and the
 block's second symbol repeats the point with the weights swapped. The other
@@ -90,10 +95,18 @@ back-to-back blocks of 40 rotated 256-QAM cells with a fresh CSI in every cell,
 and the bench takes the cycles per symbol from its first to its last output
 beat.
 
-On the RTL with the unweighted strips the run reports 177 mismatching beats,
-159 in ``weighted`` and 18 in ``rotated_workload``. These are the counts the
-reference model gives when its line search is replaced by the unweighted
-strips, and every other run passes on that RTL.
+The 1024-NUC products are always even with the project's A = 620 and B = 16,
+so a carry of 1 into t_I or t_Q never moves an estimate there. The last block
+of ``nuc_axes`` therefore loads A = 621 and B = 17 and holds six points at CSI
+128 and scale 9 where t_I (three points) or t_Q (three points) is -1 modulo
+2^15. At these points t + 1 moves the half-column or half-row estimate and
+changes an LLR.
+
+On the RTL with the unweighted strips the run reported 177 mismatching beats,
+159 in ``weighted`` and 18 in ``rotated_workload``, before the 7 symbols for
+t_I were listed. These are the counts the reference model gives when its line
+search is replaced by the unweighted strips, and every other run passed on
+that RTL. With the current ``weighted`` case the model gives 161 and 18.
 
 The set reload case loads a QPSK set into set 1 and leaves set 0 cleared. Two
 64-QAM symbols of set 0 keep the candidate generator busy for 32 cycles while a
@@ -125,7 +138,7 @@ which is 2 or more. Bit 0 takes a single term and never carries, so no term
 and no carry reaches bit 1.
 
 ``queue_valid[read_pointer]`` stuck at 1 in ``job_valid``
-(``rtl/demap_transform.sv``, survivor 111 of the ``control`` draw) leaves
+(``rtl/demap_transform.sv``, survivor 113 of the ``control`` draw) leaves
 ``job_valid = queue_done[read_pointer]``. An entry becomes done either when it
 is accepted, together with its valid bit, when the multipliers write back its
 window indices, or when the line search has written its column lines. Both
@@ -135,7 +148,7 @@ bits. So no entry is ever done without being valid, and the AND with the valid
 bit never changes ``job_valid``.
 
 ``item_config`` stuck at 0 in ``~item_config`` (``rtl/demap_qdelay.sv``,
-mutant 98 of the ``control`` draw) survives in some runs and is set aside by
+mutant 99 of the ``control`` draw) survives in some runs and is set aside by
 rule in others. It lets a configuration word load the pairing registers
 (``block_rotated``, ``first_q``, ``first_csi`` and the previous cell).
 Configuration words reach the pairing unit only between blocks, and the next
@@ -145,6 +158,17 @@ before any of them is read.
 ``u_transform.product_valid`` stuck at 1, a survivor before the line search
 was added, is now caught by ``+test=weighted``, because a stray valid loads a
 wrong position into the line search.
+
+``half_last && !half_fold`` stuck at 1 as ``product_subtract``
+(``rtl/demap_transform.sv``, mutant 21 of the ``all`` draw) adds a carry of 1
+to t_I of every rotated 256-QAM symbol and to both sums of a 1024-NUC symbol.
+The reference model with this carry gives the same output stream for every
+case as it stood before the 7 symbols for t_I were listed, so the mutant
+survived. With the current cases the model's stream differs in 10 beats of
+``weighted`` and 6 of ``nuc_axes``, and the mutant check reports it caught by
+``+test=weighted``. With A = 620 and B = 16 the carry changes no 1024-NUC
+output, because t is then always even, so the last block of ``nuc_axes`` uses
+odd coefficients to cover the NUC side.
 
 We also ran the draws of ``--seed 2`` to ``--seed 7`` and looked at their
 mutants in the line search. Three of them survived until the listed symbols

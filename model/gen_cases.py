@@ -5,9 +5,9 @@ import random
 import sys
 
 import constellations as cons
-from constellations import (NUC1024, NUC4096, QAM16, QAM256, QAM64, QPSK, REG_COMMIT, REG_MODE,
-                            REG_SCALE, REG_TABLE_PTR, TYPE_RESERVED, cell_beat, config_beat,
-                            load_beats, table_beat, table_word)
+from constellations import (NUC1024, NUC4096, QAM16, QAM256, QAM64, QPSK, REG_COEF, REG_COMMIT,
+                            REG_MODE, REG_SCALE, REG_TABLE_PTR, TYPE_RESERVED, cell_beat,
+                            coef_data, config_beat, load_beats, table_beat, table_word)
 import demap_model as model
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -192,6 +192,12 @@ def case_errors(rng):
     return beats
 
 
+# Points where t_I (first three) or t_Q (last three) is -1 modulo 2^15 with A = 621 and
+# B = 17, so t + 1 moves the half-column or half-row estimate and an LLR at CSI 128, scale 9
+NUC_ODD_COEFFICIENTS = (621, 17)
+NUC_CARRY_SYMBOLS = [(986, 605), (-241, -834), (1385, -1450), (236, 1471), (-857, 1454), (124, -1263)]
+
+
 def case_nuc_axes(rng):
     beats = load_beats(NUC1024, False, scale=12)
     for csi in (0, 255):
@@ -205,6 +211,14 @@ def case_nuc_axes(rng):
     symbols = [(0, 0, 255), (1, -1, 255), (-1, 1, 255), (-2048, 0, 255), (0, 2047, 255), (0, 0, 0)]
     symbols += mixed_symbols(rng, NUC1024, False, 40)
     beats += block_beats(symbols, False)
+
+    # Odd coefficients, so that t can end in 15 ones. With A = 620 and B = 16 it is
+    # always even, and a carry of 1 into t_I or t_Q would never move an estimate.
+    beats += [config_beat(REG_MODE, NUC1024), config_beat(REG_COEF, coef_data(*NUC_ODD_COEFFICIENTS)),
+              config_beat(REG_TABLE_PTR, 0)]
+    beats += [table_beat(table_word(*point)) for point in cons.table_points(NUC1024, False)]
+    beats += commit() + scale(9)
+    beats += block_beats([(y_i, y_q, 128) for y_i, y_q in NUC_CARRY_SYMBOLS], False)
     return beats
 
 
@@ -256,6 +270,15 @@ LINE_EDGE_SYMBOLS = [
     (-837, 1050, 4, 17, 0), (672, -179, 9, 1, 4), (117, -103, 8, 2, 8), (-213, 1640, 10, 1, 4),
     (748, 377, 4, 2, 6), (214, -989, 2, 30, 10), (-282, 974, 53, 51, 10), (268, -755, 217, 231, 14),
     (748, 377, 0, 2, 0), (-41, -1105, 57, 201, 12), (-1208, -76, 78, 152, 14),
+]
+
+
+# Symbols whose LLRs change when t_I = 297 y_I + 19 y_Q is off by one. In the first three
+# t_I is -1 modulo 2^16 and the weights are equal, so every row takes the neighbouring
+# column. In the others t_I is -1 modulo 2^8, and P gaining one moves a line for these weights.
+POSITION_EDGE_SYMBOLS = [
+    (-1637, 1444, 40, 40, 4), (-84, 1313, 40, 40, 4), (-276, 865, 40, 40, 4),
+    (742, -941, 4, 1, 0), (1530, -553, 5, 14, 2), (1560, -227, 57, 255, 6), (-905, 336, 11, 12, 4),
 ]
 
 
@@ -322,7 +345,7 @@ def case_weighted(rng):
 
     # Two-cell blocks give the listed symbol its weights and the second symbol the same
     # point with the weights swapped
-    for y_i, y_q, c_i, c_q, block_scale in LINE_EDGE_SYMBOLS:
+    for y_i, y_q, c_i, c_q, block_scale in LINE_EDGE_SYMBOLS + POSITION_EDGE_SYMBOLS:
         beats += scale(block_scale)
         beats += block_beats([(y_i, y_q, c_i), (y_i, y_q, c_q)], True)
     return beats
