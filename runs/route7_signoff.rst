@@ -235,6 +235,13 @@ Before and after
      - 69.1 mW
      - the added logic and the longer wires (2.31 to 2.52 m)
 
-Not run or not checked: the kit's density rules, and the extra DRC rules in this run (they ran
-once afterwards on the same GDS, see ``runs/runs.rst``); the faults that are planted only at a
+The kit's extra DRC rules were left out of the sign-off run, as the configuration sets for a
+design of this size. They ran once afterwards on the same GDS, with ``signoff run --only drc``
+in a scratch checkout whose configuration set ``extra_rules = true``:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2757 s
+
+Not run or not checked: the kit's density rules, and the faults that are planted only at a
 release.

@@ -47,8 +47,9 @@ parasitics; the bench figures come from the same run.
 | Size | about 31,000 cells estimated, LANES 4 to 6; planned size corrected to the measured count | **40,885** cells in the scan netlist at LANES = 4 (5,776 flops, 679,681 um2), by unit in the specification; 35,731 before the line search | synthesis of 9d68451, `make unit-sizes` |
 
 LANES is 4, the lowest setting, because the cell count already exceeds the estimate there. The
-DRC figure is for the kit's main deck. Its extra rules and the density rules were not run in the
-sign-off run, as the configuration sets for a design of this size.
+DRC figure is for the kit's main deck. Its extra rules were left out of the sign-off run, as the
+configuration sets for a design of this size, and passed in a separate run on the same GDS
+(2,757 s). The density rules were not run.
 
 ## Using it
 
