@@ -86,7 +86,8 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
 
 - Release 1.0: a fresh clone of the release commit through `make signoff`, and
   `signoff run --release`, which also plants the three slow faults of the own checks.
-- The mutant check leaves three survivors, one of them in the transform's new carry-in
-  (`doc/verification.rst`).
+- The mutant check leaves two survivors, both shown equivalent in `doc/verification.rst`. The
+  transform's carry-in mutant, which survived route-7's sign-off run, is caught since commit
+  b669afd.
 - The worst setup path (+0.069 ns) is the output FIFO's enable behind the `m_axis_tready` port
   budget; the margin is thin for a block that four instances share on one chip.
