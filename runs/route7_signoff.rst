@@ -243,5 +243,18 @@ in a scratch checkout whose configuration set ``extra_rules = true``:
 
     PASS  drc          3 of 3 items passed, 2757 s
 
-Not run or not checked: the kit's density rules, and the faults that are planted only at a
-release.
+``signoff run signoff/sittang_demap.toml --release`` then ran on the same build at commit
+c10620f, which adds only bench symbols and documents to 9d68451:
+
+::
+
+    PASS  faults       8 of 8 items passed, 348 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sittang_demap: 32 passed; not applicable: frozen, levels
+
+It planted all eight faults of the own checks, the three slow ones included, and each was caught.
+This is not release 1.0, which needs a fresh clone of the release commit rebuilt from an empty
+build folder.
+
+Not run or not checked: the kit's density rules, and a rebuild of route-7 from a clean
+checkout.

@@ -84,8 +84,9 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
 
 ## Not done yet
 
-- Release 1.0: a fresh clone of the release commit through `make signoff`, and
-  `signoff run --release`, which also plants the three slow faults of the own checks.
+- Release 1.0: a fresh clone of the release commit rebuilt through `make signoff` from an empty
+  build folder. `signoff run --release` has passed on route-7's build (32 passed, all eight
+  faults of the own checks caught), but not yet from such a clone.
 - The mutant check leaves two survivors, both shown equivalent in `doc/verification.rst`. The
   transform's carry-in mutant, which survived route-7's sign-off run, is caught since commit
   b669afd.
