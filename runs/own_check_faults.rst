@@ -131,6 +131,7 @@ Metal5, TopMetal1 and the overlap layer, and the new abstract passes with the sa
      - free
      - all passed
 
-Not covered here: the release faults have not yet been planted by sign-off itself, which needs a
-whole ``--release`` run, and the Liberty fault was run at the fast corner only. The search proof
-does not fail on wrong LLRs of rotated 256-QAM, as shown above.
+The three release faults were later planted by sign-off itself, in ``signoff run --release`` on
+route-7's build at commit c10620f, and all eight faults were caught (``faults 8 of 8``). The
+Liberty fault is run at the fast corner only. The search proof's gap on wrong rotated 256-QAM
+LLRs, shown above, was closed in commit 8e27e20, which judges every rotated tally.
