@@ -326,7 +326,7 @@ obstruction or shape of the GDS top cell lies in the notch. It does not cover:
 Known limits
 ------------
 
-* Release 1.0 has not been made yet. The views in ``views/`` are those of run route-7.
+* The views in ``views/`` are those of run route-7, which release 1.0 rebuilds.
 * No chip-level run has placed four instances, so abutment, the notch and the supply hook-up are
   checked on one instance only.
 * The abstract's ``SIZE`` is the bounding box, and tools that ignore the overlap layer see the

@@ -1,0 +1,98 @@
+Release 1.0
+===========
+
+Release 1.0 hands Sittang-DEMAP to chip integration as one arrayable hard macro,
+``sittang_demap``, for the IHP SG13G2 kit at 140 MHz. It is the RTL with the weighted line
+search of rotated 256-QAM, as signed off in run route-7.
+
+Commit
+------
+
+The release commit is the commit that this note first appears in. Its design, constraints, flow
+and committed views are those of run route-7 (commit 9d68451): the commits between them change
+only the bench, the documents and the run records. The release run rebuilds the release commit
+from a fresh clone with an empty build folder through ``make signoff`` and then runs
+``signoff run signoff/sittang_demap.toml --release`` on that build. Its record is
+``runs/release_1_0.rst``, added after the run, with the time of each step.
+
+Verdict
+-------
+
+Run route-7, the database that the release rebuilds, gives **SIGNOFF PASS** (31 passed; frozen,
+levels and record not applicable), and every own check passes on it: scan shift, four-state
+reset, floorplan, clock, pins and Liberty models. ``signoff run --release`` on route-7's build
+passed with 32 checks, all eight planted faults of the own checks caught and 16 of 16 record
+figures matched. ``signoff/pending`` is empty.
+
+.. list-table:: Route-7 (commit 9d68451), ``runs/route7_signoff.rst``
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Route-7
+   * - Setup slack, func, slow / typ / fast
+     - >= 0 ns at 7.14 ns
+     - +0.069 / +1.527 / +2.370 ns
+   * - Setup slack, shift, slow / typ / fast
+     - >= 0 ns at 40 ns
+     - +20.129 / +21.587 / +22.430 ns
+   * - Hold slack, both modes, slow / typ / fast
+     - >= 0 ns
+     - +0.146 / +0.081 / +0.031 ns
+   * - Clock insertion at slow, port-register spread
+     - <= 2.7 ns, within the port budgets
+     - 2.230 ns, 0.268 ns
+   * - Static IR drop, VSS / VDD
+     - <= 3% a rail
+     - 0.16% (1.90 mV) / 0.13%
+   * - DRC, main deck; LVS
+     - clean
+     - 0; clean (11 of 11)
+   * - Kit's extra DRC rules (run apart, on the same GDS)
+     - clean
+     - pass, 3 of 3 (2,757 s)
+   * - Power, sustained workload, typical corner
+     - no figure given
+     - 69.1 mW
+   * - Liberty models against extracted timing, slow / typ / fast
+     - 3% or 50 ps; 110 / 67 / 50 ps
+     - 3 / 3 / 3 ps
+   * - Cells in the scan netlist (LANES = 4)
+     - about 31,000 estimated
+     - 40,885 (5,776 flops, 679,681 um2)
+
+Views
+-----
+
+``make views`` writes every view from the signed-off database into ``build/flow/views``;
+``doc/integration.rst`` lists what each leaves out.
+
+* ``sittang_demap.gds``: layout, without metal fill and seal ring.
+* ``sittang_demap.lef``: abstract, committed in ``views/``.
+* ``sittang_demap_slow.lib`` (1.08 V, 125 C), ``_typ.lib`` (1.20 V, 25 C), ``_fast.lib``
+  (1.32 V, -40 C): timing models, each written with only its own corner loaded, committed in
+  ``views/``.
+* ``sittang_demap.v``: routed netlist.
+* ``sittang_demap_slow.spef``, ``_typ.spef``, ``_fast.spef``: parasitics.
+* ``sittang_demap_func.sdc``, ``_shift.sdc``: constraints of the functional and shift modes.
+* ``pin_order.cfg``: pin order.
+
+Known limits
+------------
+
+* The block has 40,885 cells against the estimate of about 31,000, at the lowest LANES
+  setting. The specification's Size section gives the count by unit and takes it as the planned
+  size.
+* The worst setup path (+0.069 ns at the slow corner) runs from the ``m_axis_tready`` port
+  budget into the output FIFO's clock-gate enable; the worst hold path (+0.031 ns at the fast
+  corner) is a direct register link at the ECO's margin. Both margins are thin.
+* No chip-level run has placed four instances, so abutment, the notch and the supply hook-up
+  are checked on one instance only.
+* The abstract's ``SIZE`` is the bounding box; a tool that ignores the overlap layer sees the
+  notch as taken.
+* The IR-drop figure assumes that every TopMetal1 stripe is fed, and takes 1% of the 3% budget
+  for the block.
+* The Liberty models hold the functional mode at one derate, and the SDC files name a register
+  of this database.
+* The mutant check leaves two survivors, both shown equivalent in ``doc/verification.rst``.
+* The kit's density rules were not run; the chip adds metal fill.

@@ -8,11 +8,16 @@ constellation point set (QPSK to 256-QAM, rotated or not, a 1024-point 2D NUC an
 six-bit max-log LLRs per cell on an AXI4-Stream output. Four instances stand in one column of
 the chip and chain their status by abutment.
 
-Run route-7 gives **SIGNOFF PASS** from the `signoff` command at every mode and corner, and the
-project's own checks pass on the same database. Nothing is open in `signoff/pending`. Route-7 is
-the first signed-off run of the RTL with the weighted line search of rotated 256-QAM, which
-chooses the candidates under both Q-delay weights. Release 1.0 (a clean-checkout `make signoff`
-and `signoff run --release` from the release commit) has not been made yet.
+This is **release 1.0** of the block, the RTL with the weighted line search of rotated
+256-QAM. Run route-7 gives **SIGNOFF PASS** from the `signoff` command at every mode and corner,
+the project's own checks pass on the same database, and nothing is open in `signoff/pending`.
+`signoff run --release` passed on route-7's build. The release note, `doc/release.rst`, lists the
+release commit, the verdict, the views and the known limits; the release run from a fresh clone
+of the release commit is recorded in `runs/release_1_0.rst`.
+
+Closed: every target of the specification at every mode and corner, the views, the own checks
+with a planted fault each. Open, and listed under Known limits below: the cell count above the
+estimate, the thin setup and hold margins, and checks that only a chip-level run can make.
 
 ![Routed layout](doc/layout.png)
 
@@ -80,15 +85,19 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
 - `doc/verification.rst`: the bench runs and the surviving mutants.
 - `doc/backend.rst`: clock tree, routing, ECO, views and the model check.
 - `doc/integration.rst`: what the chip needs to place and connect the block.
+- `doc/release.rst`: the release note of release 1.0.
 - `runs/`: the table of flow runs and a record of each run that decided something.
 
-## Not done yet
+## Known limits
 
-- Release 1.0: a fresh clone of the release commit rebuilt through `make signoff` from an empty
-  build folder. `signoff run --release` has passed on route-7's build (32 passed, all eight
-  faults of the own checks caught), but not yet from such a clone.
+- The block has 40,885 cells against the estimate of about 31,000, at the lowest LANES
+  setting; the specification's Size section takes the measured count as the planned size.
+- The worst setup path (+0.069 ns) is the output FIFO's enable behind the `m_axis_tready` port
+  budget, and the worst hold path (+0.031 ns, fast corner) a direct register link; the margins
+  are thin for a block that four instances share on one chip.
+- No chip-level run has placed four instances: abutment, the notch and the supply hook-up are
+  checked on one instance only (`doc/integration.rst`).
 - The mutant check leaves two survivors, both shown equivalent in `doc/verification.rst`. The
   transform's carry-in mutant, which survived route-7's sign-off run, is caught since commit
   b669afd.
-- The worst setup path (+0.069 ns) is the output FIFO's enable behind the `m_axis_tready` port
-  budget; the margin is thin for a block that four instances share on one chip.
+- The kit's density rules were not run; the chip adds metal fill.
