@@ -326,7 +326,10 @@ obstruction or shape of the GDS top cell lies in the notch. It does not cover:
 Known limits
 ------------
 
-* The views in ``views/`` are those of run route-7, which release 1.0 rebuilds.
+* The views in ``views/`` are those of run route-7, which the release 1.0 run of commit 0185b8d
+  rebuilt with the same layout (``runs/release_1_0.rst``).
+* A stricter copy of the kit's antenna deck marks one net into point-table bank 1's SRAM
+  (``A_DIN[55]``) at a cumulative ratio of 208.2 against 200; the kit's deck passes it.
 * No chip-level run has placed four instances, so abutment, the notch and the supply hook-up are
   checked on one instance only.
 * The abstract's ``SIZE`` is the bounding box, and tools that ignore the overlap layer see the

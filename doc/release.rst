@@ -8,28 +8,34 @@ search of rotated 256-QAM, as signed off in run route-7.
 Commit
 ------
 
-The release commit is the commit that this note first appears in. Its design, constraints, flow
-and committed views are those of run route-7 (commit 9d68451): the commits between them change
-only the bench, the documents and the run records. The release run rebuilds the release commit
-from a fresh clone with an empty build folder through ``make signoff`` and then runs
-``signoff run signoff/sittang_demap.toml --release`` on that build. Its record is
-``runs/release_1_0.rst``, added after the run, with the time of each step.
+The release commit is 0185b8d, the commit that this note first appears in; the records of the
+release run came in the commit after it, which changes no built file. Its design, constraints,
+flow and committed views are those of run route-7 (commit 9d68451): the commits between them
+change only the bench, the documents and the run records. A fresh clone of 0185b8d with an empty
+build folder went through ``make signoff``, and ``signoff run signoff/sittang_demap.toml
+--release`` then ran on that build. The record is ``runs/release_1_0.rst``.
 
 Verdict
 -------
 
-Run route-7, the database that the release rebuilds, gives **SIGNOFF PASS** (31 passed; frozen,
-levels and record not applicable), and every own check passes on it: scan shift, four-state
-reset, floorplan, clock, pins and Liberty models. ``signoff run --release`` on route-7's build
-passed with 32 checks, all eight planted faults of the own checks caught and 16 of 16 record
-figures matched. ``signoff/pending`` is empty.
+``make signoff`` on the fresh clone of 0185b8d gives **SIGNOFF PASS** (31 passed; frozen and
+levels not applicable, and the lock too, since the clone stood where no lock is found) in 7,344 s, and every own check passes on the same build:
+scan shift, four-state reset, extracted nets, floorplan, clock, pins and Liberty models.
+``signoff run --release`` on that build gives **SIGNOFF PASS**: 32 passed (frozen and levels
+not applicable), the lock compared, all eight planted faults of the own checks caught, 16 of 16
+record figures matched, in 1,613 s. The kit's extra DRC rules pass on the release GDS (3 of 3,
+2,980 s). ``signoff/pending`` is empty.
 
-.. list-table:: Route-7 (commit 9d68451), ``runs/route7_signoff.rst``
+The build repeated run route-7 exactly: the routed netlist is byte-identical and the GDS files
+have no layout difference. The figures below are therefore route-7's and the release run's
+alike.
+
+.. list-table:: Release run of 0185b8d and route-7 (9d68451): ``runs/release_1_0.rst``, ``runs/route7_signoff.rst``
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Route-7
+     - Measured
    * - Setup slack, func, slow / typ / fast
      - >= 0 ns at 7.14 ns
      - +0.069 / +1.527 / +2.370 ns
@@ -48,9 +54,9 @@ figures matched. ``signoff/pending`` is empty.
    * - DRC, main deck; LVS
      - clean
      - 0; clean (11 of 11)
-   * - Kit's extra DRC rules (run apart, on the same GDS)
+   * - Kit's extra DRC rules (run apart, on the release GDS)
      - clean
-     - pass, 3 of 3 (2,757 s)
+     - pass, 3 of 3 (2,980 s)
    * - Power, sustained workload, typical corner
      - no figure given
      - 69.1 mW
@@ -94,5 +100,10 @@ Known limits
   for the block.
 * The Liberty models hold the functional mode at one derate, and the SDC files name a register
   of this database.
-* The mutant check leaves two survivors, both shown equivalent in ``doc/verification.rst``.
+* The mutant check leaves two survivors in every run and a third in some (20 and 113 in
+  ``make signoff``, 20 and 99 at ``--release``), all three shown equivalent in
+  ``doc/verification.rst``.
+* A stricter copy of the kit's antenna deck, from the sign-off command's notes, marks one net
+  into point-table bank 1's SRAM (``A_DIN[55]``) at a cumulative ratio of 208.2 against 200.
+  The kit's deck and sign-off pass it; that copy's notes let ratios up to 220 stand.
 * The kit's density rules were not run; the chip adds metal fill.

@@ -119,3 +119,13 @@ figures use ideal clocks and estimated wires. Area is the placed standard-cell a
      - 0 (router), 0 (deck)
      - 797,338
      - ``route7_signoff.rst``
+   * - release-1.0
+     - 0185b8d
+     - sign-off from a fresh clone, SIGNOFF PASS; ``--release`` PASS
+     - +0.069
+     - 0
+     - +0.031
+     - 0
+     - 0 (router), 0 (deck), 0 (extra rules)
+     - 797,338
+     - ``release_1_0.rst``

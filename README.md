@@ -9,11 +9,13 @@ six-bit max-log LLRs per cell on an AXI4-Stream output. Four instances stand in 
 the chip and chain their status by abutment.
 
 This is **release 1.0** of the block, the RTL with the weighted line search of rotated
-256-QAM. Run route-7 gives **SIGNOFF PASS** from the `signoff` command at every mode and corner,
-the project's own checks pass on the same database, and nothing is open in `signoff/pending`.
-`signoff run --release` passed on route-7's build. The release note, `doc/release.rst`, lists the
-release commit, the verdict, the views and the known limits; the release run from a fresh clone
-of the release commit is recorded in `runs/release_1_0.rst`.
+256-QAM, from release commit 0185b8d. A fresh clone of that commit with an empty build folder
+gives **SIGNOFF PASS** from the `signoff` command through `make signoff` (7,344 s), every own
+check passes on that build, and `signoff run --release` on it passes too (32 passed, all eight
+planted faults caught, 1,613 s). The build repeats run route-7 exactly (same routed netlist, no
+layout difference in the GDS), so the figures below are route-7's and the release run's alike.
+Nothing is open in `signoff/pending`. The release note, `doc/release.rst`, lists the commit, the
+verdict, the views and the known limits; the release run's record is `runs/release_1_0.rst`.
 
 Closed: every target of the specification at every mode and corner, the views, the own checks
 with a planted fault each. Open, and listed under Known limits below: the cell count above the
@@ -29,7 +31,8 @@ at the south-east corner kept free for the L1-signalling decoder.
 
 Figures of the routed block come from run route-7 (commit 9d68451, record in
 `runs/route7_signoff.rst`), judged by `signoff run --record` at every corner with extracted
-parasitics; the bench figures come from the same run.
+parasitics; the bench figures come from the same run. The release run of commit 0185b8d
+(`runs/release_1_0.rst`) rebuilt the same layout and matched every recorded figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,8 +56,9 @@ parasitics; the bench figures come from the same run.
 
 LANES is 4, the lowest setting, because the cell count already exceeds the estimate there. The
 DRC figure is for the kit's main deck. Its extra rules were left out of the sign-off run, as the
-configuration sets for a design of this size, and passed in a separate run on the same GDS
-(2,757 s). The density rules were not run.
+configuration sets for a design of this size, and passed in a separate run on the release GDS
+(3 of 3, 2,980 s, `runs/release_1_0.rst`), as on route-7's (2,757 s). The density rules were
+not run.
 
 ## Using it
 
@@ -97,7 +101,12 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
   are thin for a block that four instances share on one chip.
 - No chip-level run has placed four instances: abutment, the notch and the supply hook-up are
   checked on one instance only (`doc/integration.rst`).
-- The mutant check leaves two survivors, both shown equivalent in `doc/verification.rst`. The
-  transform's carry-in mutant, which survived route-7's sign-off run, is caught since commit
-  b669afd.
+- The mutant check leaves two survivors in every run and a third in some (20 and 113 in the
+  release build's `make signoff`, 20 and 99 at `--release`), all three shown equivalent in
+  `doc/verification.rst`. The transform's carry-in mutant, which survived route-7's sign-off
+  run, is caught since commit b669afd.
+- A stricter copy of the kit's antenna deck, given in the sign-off command's notes and not part
+  of sign-off, marks one net into point-table bank 1's SRAM (`A_DIN[55]`) at a cumulative ratio
+  of 208.2 against 200; the kit's deck passes it, and those notes let up to 220 stand
+  (`runs/release_1_0.rst`).
 - The kit's density rules were not run; the chip adds metal fill.
