@@ -19,7 +19,7 @@ uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
 
@@ -56,10 +56,10 @@ output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# EVERY PORT IN SCAN SHIFT
+# EVERY PORT IN SCAN SHIFT AND SCAN CAPTURE
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"

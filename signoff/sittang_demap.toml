@@ -20,6 +20,10 @@ sdc = ["constraints/sittang_demap_func.sdc"]
 name = "shift"
 sdc = ["constraints/sittang_demap_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/sittang_demap_capture.sdc"]
+
 # MEMORIES
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -35,6 +39,13 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL has the scan ports with outputs tied low"
 
 # RESET
+# In capture the tester drives every flop's reset through the synchronizer's bypass, as scan needs.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "test_mode selects rst_n itself as the reset of every flop, so the tester controls reset directly in capture; the synchronizer is not in the path"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
