@@ -46,8 +46,11 @@ Clock tree
 
 The clock enters on the west edge level with the middle of the logic band. A ``sg13g2_buf_16``
 at the pin drives the wire east to the roots of the tree, which the tree builder puts near the
-middle of the registers. From there an H-tree of ``sg13g2_buf_16`` reaches leaf clusters of at
-most 8 registers within 60 um, with a buffer every 200 um along the branches. The cluster size
+middle of the registers. From there an H-tree of ``sg13g2_buf_8`` reaches leaf buffers
+(``sg13g2_buf_4``) that drive clusters of at most 8 registers within 60 um, with a buffer every
+200 um along the branches. Up to release 1.0 the tree builder chose ``sg13g2_buf_16`` for every
+level, which put 27.6 mW of the 69.1 mW sign-off figure in the clock network
+(``runs/power_release_1_0.rst``). The cluster size
 comes from Liberty's fanout limit of 8, which binds clock nets as well. The 31 clock gates are
 sinks of a second tree from the same pin, and the tree builder puts delay buffers at the root of
 the register tree so that the gated registers arrive with the others.
@@ -70,8 +73,12 @@ Settings, in ``flow/backend.mk``:
      - 60 um
    * - ``TREE_BUFFER_DISTANCE``
      - 200 um
-   * - ``TREE_ROOT_BUFFER``
+   * - ``TREE_ROOT_BUFFER`` (pin buffer, SRAM taps)
      - ``sg13g2_buf_16``
+   * - ``TREE_BRANCH_BUFFER``
+     - ``sg13g2_buf_8``
+   * - ``TREE_LEAF_BUFFER``
+     - ``sg13g2_buf_4``
    * - ``TRUNK_MIN_SINKS``
      - 64
    * - ``SRAM_CLOCK_LEAD``
@@ -190,23 +197,25 @@ ECO
 The last misses are repaired on the routed block, judged as sign-off judges it. A first session
 (``flow/extract.tcl``) extracts the routed database with the kit's nominal rules and writes a
 SPEF for each corner, with the capacitance scaled as in the views. It never writes the database,
-because extraction rewrites the wires in memory. The ECO session (``flow/eco.tcl``) reads the
-routed database with those SPEF files, propagated clocks and the functional constraints, and
-counts setup misses at the slow corner, hold misses at both corners, and slew and capacitance
-misses against Liberty and the SDC.
+because extraction rewrites the wires in memory. The ECO session (``flow/eco.tcl``) then runs
+once for each sign-off mode, ``func`` first, then ``capture`` and ``shift``, each pass on the
+database and parasitics of the one before. A pass reads its mode's SDC alone, with propagated
+clocks, and counts setup misses at the slow corner and hold misses at both corners. The
+functional pass also counts slew and capacitance misses against Liberty and the SDC.
 
 The flow constraints are not used here. They leave ``test_mode`` free, which opens paths that no
 sign-off mode has, and on run route-4 one of them (the point-table write register into the lane
-inputs) read -0.350 ns while the functional mode had +0.123 ns. Shift mode runs at 40 ns, and its
-hold paths were repaired with the flow constraints in the route stage.
+inputs) read -0.350 ns while the functional mode had +0.123 ns. The test modes run at 40 ns, so
+their passes repair hold only. Before release 1.1 the stage judged ``func`` alone, and no flow
+step judged the capture paths with the capture constraints.
 
-When nothing misses, the routed database passes to ``5_eco.odb`` unchanged. Otherwise the stage
-runs, inside an incremental global route:
+When a pass finds nothing to repair, its database and SPEF files pass on unchanged. Otherwise
+the pass runs, inside an incremental global route:
 
 #. up to three rounds in which the driver of each slew or capacitance miss goes up one drive
    strength of its own function,
-#. ``repair_timing`` for setup with sizing and pin swaps only, then for hold, each with a
-   0.03 ns margin,
+#. ``repair_timing`` for setup with sizing and pin swaps only (functional pass), then for hold,
+   each with a 0.03 ns margin,
 #. detailed placement of the new and resized cells,
 #. removal of the wires of every net that gained or lost a pin or whose cells moved or changed
    size, then the end of the incremental global route,

@@ -27,8 +27,13 @@ Clock and modes
      - 1
      - 1
      - 1
+   * - ``capture``
+     - 40 ns (25 MHz)
+     - free
+     - 1
+     - free
 
-Both modes use a setup uncertainty of 0.2 ns and a hold uncertainty of 0.05 ns, with derates of
+All modes use a setup uncertainty of 0.2 ns and a hold uncertainty of 0.05 ns, with derates of
 0.95 early and 1.05 late on cell and net delays. Setup and hold are judged at the slow corner
 (1.08 V, 125 C) and at the fast corner.
 
@@ -38,9 +43,30 @@ about 0.5 ns ahead of their read registers, which adds that much to the read mar
 takes it off the hold that the SRAM inputs need. The SRAM input setup times are small enough to
 give it up.
 
-The case analysis is what separates the modes. In ``func`` the reset synchronizer and the SRAM
-read registers are timed as in operation, and the test muxes are held off. In ``shift`` every
-flop takes its scan input, the clock gates are forced open and the reset stays released.
+What each mode times
+--------------------
+
+The case analysis is what separates the modes.
+
+* ``func`` times every functional path at 7.14 ns with the port budgets below. The reset
+  synchronizer drives every flop's reset, so recovery and removal are timed from its last
+  stage, and ``rst_n`` is timed only into the synchronizer. The SRAM read registers take the
+  SRAM outputs.
+* ``shift`` times the scan chains (scan input of every flop, ``scan_in`` and ``scan_out``) at
+  40 ns. The clock gates are forced open and the reset stays released.
+* ``capture`` holds ``test_mode`` at 1 and times the capture cycle at 40 ns with 16 ns outside
+  on every port. Three groups of paths exist only here: ``rst_n`` into the reset pin of every
+  flop through the synchronizer's bypass (recovery and removal), the SRAM read bypasses from
+  the SRAM input registers into the read registers (``fetched = test_mode ? wr_word : ...``
+  in the cell buffer, ``rd_data[b] = test_mode ? din : word`` in the point table), and
+  ``scan_en`` into the scan enable of every flop and the test enable of every clock gate, which
+  carries the change between the last shift and the capture edge. The chains are timed here
+  too, since ``scan_en`` is free.
+
+No mode times a change of ``test_mode``, which is static for a whole test session, or the SRAM
+outputs while ``test_mode`` is 1. The asynchronous assertion of ``rst_n`` in ``func`` is a
+reset crossing and is judged as one, not timed. The SRAM BIST pins are tied and carry no
+paths.
 
 Port budgets
 ------------
@@ -84,7 +110,8 @@ inside is the period less the outside budget and the setup uncertainty.
      - 3.34 ns
      - 10 fF
 
-In ``shift`` every input and output has 16 ns outside, which leaves 23.8 ns of the 40 ns period.
+In ``shift`` and ``capture`` every input and output has 16 ns outside, which leaves 23.8 ns of
+the 40 ns period.
 Every input is driven by ``sg13g2_buf_4``, the clock included. Minimum delays are 0 ns, so a
 port may change right at the mean clock arrival.
 
@@ -121,16 +148,21 @@ load set after ``at_mean_arrival`` is timed wrongly in the same session.
      - functional mode
    * - ``constraints/sittang_demap_shift.sdc``
      - scan shift mode
+   * - ``constraints/sittang_demap_capture.sdc``
+     - scan capture mode
    * - ``constraints/sittang_demap_flow.sdc``
      - the flow's own constraints
 
 The mode files carry no exception beyond their case analysis. The flow reads
 ``sittang_demap_flow.sdc``, which has the functional budgets and leaves ``scan_en`` and
-``test_mode`` free, so that placement repairs the shift paths (hold on every chain link) along
-with the functional ones. Both controls hold one value through every cycle of either mode, so
-the flow file gives their paths four functional cycles (28.6 ns less 3.6 ns outside). That is
-more than shift needs (23.8 ns) and keeps the reset bypass and the SRAM test muxes from being
-sized for a transition that never happens at speed. Sign-off never reads this file.
+``test_mode`` free, so that placement, the clock tree stage and routing repair the shift and
+capture paths along with the functional ones: hold on every chain link, ``rst_n`` through the
+reset bypass, the SRAM read bypasses and the scan enable pins. The two controls get four
+functional cycles for setup (28.6 ns less 3.6 ns outside), which keeps the reset bypass and the
+SRAM test muxes from being sized for a transition that never happens at speed. Their hold check
+stays at the launching edge, which for ``scan_en`` is the change that capture times. The setup
+budget is 1.2 ns looser than the 23.8 ns that capture gives ``scan_en``, so the ECO stage judges
+every sign-off mode with extracted parasitics, one pass each. Sign-off never reads this file.
 
 SRAM paths
 ----------

@@ -6,11 +6,16 @@ SRAM_NAMES = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 KLAYOUT_TECH = $(FLOW_DIR)/klayout.lyt
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds every net of the tree, the leaf clusters included.
+# Liberty's fanout limit of 8 binds every net of the tree, the leaf clusters included. The tree
+# is built from sg13g2_buf_8 above the leaves and sg13g2_buf_4 at them: the builder's own choice,
+# sg13g2_buf_16 everywhere, spent 27.6 mW of release 1.0's 69.1 mW in the clock network. Only the
+# pin buffer and the SRAM taps stay at sg13g2_buf_16.
 export TREE_CLUSTER_SIZE = 8
 export TREE_CLUSTER_DIAMETER = 60
 export TREE_BUFFER_DISTANCE = 200
 export TREE_ROOT_BUFFER = sg13g2_buf_16
+export TREE_BRANCH_BUFFER = sg13g2_buf_8
+export TREE_LEAF_BUFFER = sg13g2_buf_4
 export TRUNK_MIN_SINKS = 64
 export SRAM_CLOCK_LEAD = 0.5
 export SRAM_TAP_NS_PER_UM = 0.0005
@@ -60,12 +65,23 @@ $(FLOW_DIR)/5_route.odb: $(call stamps,$(FLOW_DIR)/4_cts.odb flow/load.tcl flow/
 	  || { tail -20 $(FLOW_LOGS)/5_route.log; rm -f $@; exit 1; }
 
 # ECO ON THE ROUTED BLOCK
+# One pass for each mode, functional first. A pass with nothing to repair passes its database and
+# parasitics on unchanged.
+ECO_MODES = func capture shift
+
 $(FLOW_DIR)/5_eco.odb: $(call stamps,$(FLOW_DIR)/5_route.odb flow/load.tcl flow/sizing.tcl flow/extract.tcl flow/eco.tcl scripts/check_spef_nets.py flow/timing_summary.tcl flow/backend.mk $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
 	STAGE_INPUT=$(FLOW_DIR)/5_route.odb SPEF_PREFIX=$(FLOW_LOGS)/5_eco $(STAGE) flow/extract.tcl > $(FLOW_LOGS)/5_eco_extract.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/5_eco_extract.log; exit 1; }
-	STAGE_INPUT=$(FLOW_DIR)/5_route.odb STAGE_OUTPUT=$@ STAGE_REPORTS=$(FLOW_LOGS) SPEF_PREFIX=$(FLOW_LOGS)/5_eco TIMING_LABEL=eco \
-	  $(STAGE) flow/eco.tcl > $(FLOW_LOGS)/5_eco.log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/5_eco.log; rm -f $@; exit 1; }
+	input=$(FLOW_DIR)/5_route.odb; parasitics=$(FLOW_LOGS)/5_eco; \
+	for mode in $(ECO_MODES); do \
+	  output=$(FLOW_DIR)/5_eco_$$mode.odb; \
+	  STAGE_INPUT=$$input STAGE_OUTPUT=$$output STAGE_SDC=constraints/sittang_demap_$$mode.sdc STAGE_REPORTS=$(FLOW_LOGS) SPEF_PREFIX=$$parasitics \
+	    ECO_MODE=$$mode ECO_SPEF_OUTPUT=$(FLOW_LOGS)/5_eco_$$mode TIMING_LABEL=eco_$$mode \
+	    $(STAGE) flow/eco.tcl > $(FLOW_LOGS)/5_eco_$$mode.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_eco_$$mode.log; rm -f $@; exit 1; }; \
+	  input=$$output; parasitics=$(FLOW_LOGS)/5_eco_$$mode; \
+	done; \
+	cp $$input $@
 
 # FILL, DATABASE, DEF AND NETLIST
 $(FLOW_DIR)/6_final.odb: $(call stamps,$(FLOW_DIR)/5_eco.odb flow/load.tcl flow/finish.tcl flow/timing_summary.tcl flow/backend.mk $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
@@ -96,7 +112,7 @@ $(FLOW_DIR)/6_final.gds: $(call stamps,$(FLOW_DIR)/6_final.def) $(KLAYOUT_TECH) 
 # HAND-OFF VIEWS
 # Each corner's Liberty comes from a session that has only that corner loaded, and the slow one writes
 # the abstract as well. The mode SDC files are written against the slow corner's parasitics.
-VIEW_MODES = func shift
+VIEW_MODES = func shift capture
 
 views: $(FLOW_VIEWS)/sittang_demap.gds $(FLOW_VIEWS)/sittang_demap.v $(FLOW_VIEWS)/pin_order.cfg \
   $(foreach mode,$(VIEW_MODES),$(FLOW_VIEWS)/sittang_demap_$(mode).sdc)

@@ -12,14 +12,15 @@ proc read_extracted {prefix} {
   }
 }
 
-# FUNCTIONAL MODE
-# The flow constraints leave test_mode free, which opens paths that no sign-off mode has (the
-# point-table write register into the lanes misses by 0.35 ns only there). The ECO therefore
-# judges the functional mode. Shift mode runs at 40 ns and its hold paths were repaired with the
-# flow constraints in the route stage.
+# MODE
+# The stage runs once for each mode, functional first, each pass on the database of the one
+# before. The flow constraints leave test_mode free, which opens paths that no sign-off mode has
+# (the point-table write register into the lanes misses by 0.35 ns only there), so every pass
+# judges its own sign-off mode. The test modes run at 40 ns, so their passes repair hold alone.
+set mode $::env(ECO_MODE)
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc constraints/sittang_demap_func.sdc
+read_sdc constraints/sittang_demap_$mode.sdc
 read_extracted $::env(SPEF_PREFIX)
 source flow/timing_summary.tcl
 
@@ -34,17 +35,22 @@ proc electrical_misses {} {
   return $pins
 }
 
-proc misses {} {
+proc misses {mode} {
   set setup [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
   set hold [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
   set electrical [llength [electrical_misses]]
-  puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" $setup $hold $electrical]
+  puts [format "eco %s: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" $mode $setup $hold $electrical]
+  if {$mode ne "func"} { return [expr {$setup < 0 || $hold < 0}] }
   return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
 }
 
-if {![misses]} {
-  puts "eco: nothing to repair, the routed database passes unchanged"
+# An unchanged database keeps its parasitics, which go on to the next pass.
+if {![misses $mode]} {
+  puts "eco $mode: nothing to repair, the database passes unchanged"
   write_db $::env(STAGE_OUTPUT)
+  foreach corner [concat nominal [dict keys $::env(ROUTE_CAPACITANCE_SCALE)]] {
+    file copy -force $::env(SPEF_PREFIX).$corner.spef $::env(ECO_SPEF_OUTPUT).$corner.spef
+  }
   exit
 }
 
@@ -66,19 +72,21 @@ foreach net [$block getNets] {
 # net and its extracted wire. The drivers of slew and capacitance misses go up one drive strength
 # of their own function per round. Only hold repair adds cells, short ones beside their loads.
 global_route -start_incremental
-for {set round 0} {$round < 3 && [llength [set pins [electrical_misses]]]} {incr round} {
-  set iterms {}
-  foreach name $pins {
-    if {[string first / $name] < 0} continue
-    set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
-    if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
-    lappend iterms [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+if {$mode eq "func"} {
+  for {set round 0} {$round < 3 && [llength [set pins [electrical_misses]]]} {incr round} {
+    set iterms {}
+    foreach name $pins {
+      if {[string first / $name] < 0} continue
+      set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+      if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
+      lappend iterms [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+    }
+    upsize_drivers $iterms
   }
-  upsize_drivers $iterms
+  repair_timing -setup -sequence sizeup,swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 }
-repair_timing -setup -sequence sizeup,swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
@@ -112,25 +120,25 @@ foreach name [lsort -unique [concat $touched $trunk]] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [llength $touched] nets to reroute, and [llength $trunk] trunk nets"
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/5_eco_${mode}_congestion.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $reports/5_eco_${mode}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas $::env(DIODE_CELL) -iterations 1
-  detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  detailed_route -output_drc $reports/5_eco_${mode}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
-check_antennas -report_file $reports/5_eco_antennas.rpt
+check_antennas -report_file $reports/5_eco_${mode}_antennas.rpt
 global_connect
 write_db $::env(STAGE_OUTPUT)
 
 # REPORTS
 # The database is written, so the new wires can be extracted in this session.
-set ::env(SPEF_PREFIX) $::env(SPEF_PREFIX).repaired
+set ::env(SPEF_PREFIX) $::env(ECO_SPEF_OUTPUT)
 source flow/extract.tcl
 read_extracted $::env(SPEF_PREFIX)
 source flow/timing_summary.tcl
-misses
+misses $mode
 report_design_area
 
 # OPENS

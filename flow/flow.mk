@@ -4,7 +4,7 @@ FLOW_RESULTS = $(FLOW_ORFS)/results/ihp-sg13g2/sittang_demap/base
 FLOW_LOGS = $(FLOW_DIR)/logs
 FLOW_RTL = $(wildcard rtl/*.sv)
 FLOW_SDC = $(wildcard constraints/*.sdc)
-FLOW_MODES_SDC = constraints/sittang_demap_flow.sdc constraints/sittang_demap_func.sdc constraints/sittang_demap_shift.sdc
+FLOW_MODES_SDC = constraints/sittang_demap_flow.sdc constraints/sittang_demap_func.sdc constraints/sittang_demap_shift.sdc constraints/sittang_demap_capture.sdc
 
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_ORFS) NUM_CORES=8
 STAGE = /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -exit
@@ -66,7 +66,7 @@ $(FLOW_DIR)/3_place.odb: $(call stamps,$(FLOW_DIR)/3_global_place.odb flow/load.
 
 # TIMING BY MODE
 place-report: $(FLOW_DIR)/3_place.odb $(FLOW_VARS) | $(FLOW_LOGS)
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  STAGE_INPUT=$< STAGE_SDC=constraints/sittang_demap_$$mode.sdc TIMING_LABEL=$$mode \
 	    $(STAGE) flow/report_timing.tcl > $(FLOW_LOGS)/3_place_$$mode.log 2>&1 || exit 1; \
 	  grep '^timing ' $(FLOW_LOGS)/3_place_$$mode.log; \
