@@ -11,6 +11,13 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/$stage.odb"
 gds = "build/flow/$stage.gds"
 
+# POWER
+# Release 1.0 gave 69.1 mW on the sign-off workload at the typical corner; release 1.1 must be at
+# least 15% lower on the same bench run.
+[[goal]]
+figure = "power_mw"
+max = 58.7
+
 # MODES
 [[mode]]
 name = "func"

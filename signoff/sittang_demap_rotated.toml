@@ -5,3 +5,8 @@ include = "signoff/sittang_demap.toml"
 # idle, so the power of the weighted rotated 256-QAM run is measured by this configuration.
 [power]
 workload = "test=weighted"
+
+# Release 1.0 gave 65.778 mW on this run; release 1.1 must be at least 15% lower.
+[[goal]]
+figure = "power_mw"
+max = 55.91
