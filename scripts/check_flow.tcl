@@ -29,6 +29,17 @@ tee -variable said -quiet { check_setup -verbose }
 set lines [split [string trim $said] "\n"]
 judge [expr {[string trim $said] eq ""}] "$sdc leaves no unconstrained endpoint, unclocked register or loop [lrange $lines 0 3]"
 
+# CLOCK-GATE ENABLES
+# m_axis_tready must reach flop inputs only. Its 3.2 ns budget leaves no room for a clock gate,
+# whose clock pin sits a level or more ahead of its registers in the tree.
+set enables {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { lappend enables [get_pins [$inst getName]/GATE] }
+}
+set gated [find_timing_paths -from [get_ports m_axis_tready] -to $enables -group_path_count 1000 -endpoint_path_count 1]
+judge [expr {[llength $enables] > 0 && [llength $gated] == 0}] \
+  "m_axis_tready reaches none of the [llength $enables] clock-gate enables ([llength $gated] reached)"
+
 # MACROS
 set die [$block getDieArea]
 set vertices [[$block getDieAreaPolygon] getPoints]

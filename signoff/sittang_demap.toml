@@ -121,6 +121,13 @@ says = "FAIL: no instance in the notch"
 needs = ["build/flow/3_place.odb"]
 
 [[fault]]
+name = "tready_gate_enable"
+build = "openroad -no_init -exit tests/faults/tready_gate_enable.tcl"
+command = "env STAGE_INPUT=build/flow/3_global_place.odb CHECK_SDC=constraints/sittang_demap_func.sdc FLOW_VARS=build/flow/orfs/objects/ihp-sg13g2/sittang_demap/base/vars.tcl openroad -no_init -exit scripts/check_flow.tcl"
+says = "FAIL: m_axis_tready reaches none of the"
+needs = ["build/flow/3_global_place.odb"]
+
+[[fault]]
 name = "inverted_scan_link"
 build = "openroad -no_init -exit tests/faults/inverted_scan_link.tcl"
 command = "python3 scripts/scan_shift.py build/flow/3_place.odb"
