@@ -55,11 +55,12 @@ check-liberty: $(FLOW_DIR)/6_final.odb $(foreach corner,$(FLOW_CORNERS),$(FLOW_V
 # The whole flow to GDS and the views, the command's every check, then the project's own checks
 # of what the command does not measure. Each step runs even if an earlier one fails, and the
 # target fails if any did. SIGNOFF_FLAGS=--record writes runs/signoff.csv. The power of the
-# rotated 256-QAM run is judged against its own goal by a second configuration.
+# rotated 256-QAM run is judged against its own goal by a second configuration, with the bench
+# and placement checks that give the figures of the other goals.
 signoff: $(FLOW_DIR)/6_final.gds views
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/sittang_demap_rotated.toml --only power,goals --out build/signoff/rotated || status=1; \
+	signoff run signoff/sittang_demap_rotated.toml --only bench,placement,power,goals --out build/signoff/rotated || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/6_final.odb || status=1; \
 	$(PYTHON) scripts/x_after_reset.py || status=1; \
 	$(MAKE) check-floorplan || status=1; \

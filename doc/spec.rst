@@ -575,6 +575,15 @@ function was cut to meet one. The scan netlist is the synthesized netlist as the
 floorplan stage counts it, with ABC's buffers removed, one tie cell for every
 tied pin and every flop replaced by its scan version.
 
+Two other counts of the same RTL appear in the sign-off reports. Both come from
+the flat Yosys netlist that the flow's synthesis writes (``build/flow/1_synth.v``),
+before the floorplan stage. The figure ``synth_cells`` (50,142 for the RTL of
+run route-7) counts every cell of it, including about 10,100 buffers that ABC
+leaves and the floorplan stage removes. The figure ``logic_cells`` (39,973)
+counts it without buffers and tie cells. The scan netlist count is exactly
+``logic_cells`` plus the 912 tie cells that the floorplan stage puts on tied pins
+(``build/flow/logs/2_floorplan.log`` and ``2_floorplan.odb`` of route-7).
+
 The split by unit comes from ``make unit-sizes``. It synthesizes every unit of
 the top as its own module with the flow's Liberty, don't-use list and ABC
 script, and counts each the way the floorplan stage does. Logic is not shared or
