@@ -45,7 +45,9 @@ module demap_output_fifo
     logic              entry_clk;
     logic [BEAT_W-1:0] beat;
 
-    assign entry_write = store_write & (write_pointer == POINTER_W'(entry));
+    // The entry at the write pointer is always free when a beat arrives, so the
+    // gate follows the pointer alone and keeps m_axis_tready off its enable.
+    assign entry_write = llr_valid & (write_pointer == POINTER_W'(entry));
 
     demap_clock_gate u_gate (
       .clk     (clk),
@@ -82,13 +84,33 @@ module demap_output_fifo
   end
 
   // HEAD REGISTER
+  logic head_load;
+  logic head_clk;
+
+  // The data gate opens whenever a load is possible. m_axis_tready stays on the
+  // data side, because an input port must not reach a gate enable.
+  assign head_load = llr_valid | ~store_empty;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
+    end else if (head_free) begin
+      m_axis_tvalid <= head_from_store | head_from_input;
+    end
+  end
+
+  demap_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
       m_axis_tdata <= '0;
       m_axis_tuser <= '0;
     end else if (head_free) begin
-      m_axis_tvalid <= head_from_store | head_from_input;
       if (head_from_store) begin
         {m_axis_tuser, m_axis_tdata} <= stored[read_pointer];
       end else if (head_from_input) begin
@@ -97,12 +119,13 @@ module demap_output_fifo
     end
   end
 
-  // The credit of the candidate generator keeps at most FIFO_DEPTH symbols in
-  // flight after the table read, so a beat never arrives at a full FIFO.
+  // The head register refills whenever the store holds a beat, so a full store
+  // means FIFO_DEPTH beats in the FIFO, and the credit of the candidate generator
+  // then holds llr_valid low.
   always @(posedge clk) begin
     if (llr_valid) begin
-      assert (!(m_axis_tvalid && count == COUNT_W'(STORE_DEPTH)))
-        else $error("LLR beat written into a full output FIFO");
+      assert (count != COUNT_W'(STORE_DEPTH))
+        else $error("LLR beat arrived with the entry at the write pointer in use");
     end
   end
 
