@@ -21,6 +21,9 @@ module demap_config
   output logic        sym_block_end,
   output logic [2:0]  sym_mode,
   output logic        sym_rotated,
+  output logic        sym_fold,           // 1024-NUC
+  output logic        sym_line_search,    // rotated 256-QAM
+  output logic        sym_two_phase,      // either of the two above
   output logic [11:0] sym_coef_a,
   output logic [11:0] sym_coef_b,
   output logic [3:0]  sym_scale,
@@ -67,6 +70,9 @@ module demap_config
   logic [2:0]  mode;
   logic        rotated;
   logic [23:0] coef;
+  logic        fold;                       // mode decoded for the transform
+  logic        line_search;
+  logic        two_phase;
   logic [3:0]  scale;
   logic [7:0]  table_pointer;
   logic        active_set;
@@ -82,6 +88,9 @@ module demap_config
       mode <= MODE_QPSK;
       rotated <= 1'b0;
       coef <= 24'd0;
+      fold <= 1'b0;
+      line_search <= 1'b0;
+      two_phase <= 1'b0;
       scale <= 4'd0;
       table_pointer <= 8'd0;
       active_set <= 1'b0;
@@ -108,6 +117,10 @@ module demap_config
             mode <= mode_next;
             rotated <= rotated_next;
             coef <= coef_next;
+            // The transform's mode decode is registered here to keep it off the accept path.
+            fold <= mode_next == MODE_NUC1024;
+            line_search <= (mode_next == MODE_QAM256) & rotated_next;
+            two_phase <= (mode_next == MODE_NUC1024) | ((mode_next == MODE_QAM256) & rotated_next);
             active_set <= ~active_set;
             lock <= 1'b1;
           end
@@ -147,6 +160,9 @@ module demap_config
   assign sym_block_end = buf_word[42];
   assign sym_mode = mode;
   assign sym_rotated = rotated;
+  assign sym_fold = fold;
+  assign sym_line_search = line_search;
+  assign sym_two_phase = two_phase;
   assign sym_coef_a = coef[11:0];
   assign sym_coef_b = coef[23:12];
   assign sym_scale = scale;

@@ -15,6 +15,9 @@ module demap_transform
   input  logic        sym_block_end,
   input  logic [2:0]  sym_mode,
   input  logic        sym_rotated,
+  input  logic        sym_fold,           // 1024-NUC
+  input  logic        sym_line_search,    // rotated 256-QAM
+  input  logic        sym_two_phase,      // needs t_I and t_Q
   input  logic [11:0] sym_coef_a,
   input  logic [11:0] sym_coef_b,
   input  logic [3:0]  sym_scale,
@@ -63,9 +66,6 @@ module demap_transform
 
   logic                 accept;
   logic                 pop;
-  logic                 two_phase;        // needs t_I and t_Q
-  logic                 fold;             // 1024-NUC
-  logic                 rotated;          // rotated 256-QAM
   symbol_t              incoming;
 
   symbol_t              queue_symbol [DEPTH];
@@ -167,9 +167,6 @@ module demap_transform
   // HANDSHAKES
   assign accept = sym_valid & sym_ready;
   assign pop = job_valid & job_ready;
-  assign fold = sym_mode == MODE_NUC1024;
-  assign rotated = sym_mode == MODE_QAM256 && sym_rotated;
-  assign two_phase = rotated || fold;
 
   assign incoming.mode = sym_mode;
   assign incoming.rotated = sym_rotated;
@@ -200,7 +197,7 @@ module demap_transform
       sym_ready <= 1'b0;
     end else begin
       held <= held_next;
-      sym_ready <= !(accept && two_phase) && held + COUNT_W'(accept) < COUNT_W'(DEPTH) && !line_held_next;
+      sym_ready <= !(accept && sym_two_phase) && held + COUNT_W'(accept) < COUNT_W'(DEPTH) && !line_held_next;
     end
   end
 
@@ -235,7 +232,7 @@ module demap_transform
         if (accept && write_pointer == POINTER_W'(entry)) begin
           queue_valid[entry] <= 1'b1;
           queue_set[entry] <= sym_set;
-          queue_done[entry] <= !two_phase;
+          queue_done[entry] <= !sym_two_phase;
         end else if (pop && read_pointer == POINTER_W'(entry)) begin
           queue_valid[entry] <= 1'b0;
           queue_done[entry] <= 1'b0;
@@ -282,15 +279,15 @@ module demap_transform
       factor_a <= '0;
       factor_b <= '0;
     end else begin
-      operand_valid <= (accept && two_phase) || (operand_valid && !operand_last);
+      operand_valid <= (accept && sym_two_phase) || (operand_valid && !operand_last);
       operand_last <= operand_valid && !operand_last;
-      if (accept && two_phase) begin
+      if (accept && sym_two_phase) begin
         operand_tag <= write_pointer;
-        operand_fold <= fold;
+        operand_fold <= sym_fold;
         operand_a <= sym_coef_a;
         operand_b <= sym_coef_b;
-        factor_a <= fold ? magnitude(sym_i) : sym_i;
-        factor_b <= fold ? magnitude(sym_q) : sym_q;
+        factor_a <= sym_fold ? magnitude(sym_i) : sym_i;
+        factor_b <= sym_fold ? magnitude(sym_q) : sym_q;
       end else if (operand_valid) begin
         factor_a <= factor_b;
         factor_b <= factor_a;
@@ -392,7 +389,7 @@ module demap_transform
   ) u_line_search (
     .clk            (clk),
     .rst_n          (rst_n),
-    .start          (accept & rotated),
+    .start          (accept & sym_line_search),
     .start_tag      (write_pointer),
     .start_c_i      (sym_c_i),
     .start_c_q      (sym_c_q),

@@ -114,6 +114,9 @@ module sittang_demap
   logic        sym_block_end;
   logic [2:0]  sym_mode;
   logic        sym_rotated;
+  logic        sym_fold;
+  logic        sym_line_search;
+  logic        sym_two_phase;
   logic [11:0] sym_coef_a;
   logic [11:0] sym_coef_b;
   logic [3:0]  sym_scale;
@@ -130,35 +133,38 @@ module sittang_demap
   logic        commit;
 
   demap_config u_config (
-    .clk           (clk),
-    .rst_n         (rst_n_sync),
-    .table_ready   (table_ready),
-    .buf_valid     (buf_valid),
-    .buf_ready     (buf_ready),
-    .buf_word      (buf_word),
-    .sym_valid     (sym_valid),
-    .sym_ready     (sym_ready),
-    .sym_i         (sym_i),
-    .sym_q         (sym_q),
-    .sym_c_i       (sym_c_i),
-    .sym_c_q       (sym_c_q),
-    .sym_block_end (sym_block_end),
-    .sym_mode      (sym_mode),
-    .sym_rotated   (sym_rotated),
-    .sym_coef_a    (sym_coef_a),
-    .sym_coef_b    (sym_coef_b),
-    .sym_scale     (sym_scale),
-    .sym_set       (sym_set),
-    .set_busy      (set_busy),
-    .tw_valid      (tw_valid),
-    .tw_ready      (tw_ready),
-    .tw_set        (tw_set),
-    .tw_index      (tw_index),
-    .tw_point      (tw_point),
-    .lock          (lock),
-    .config_error  (read_config_error),
-    .table_word    (table_word),
-    .commit        (commit)
+    .clk             (clk),
+    .rst_n           (rst_n_sync),
+    .table_ready     (table_ready),
+    .buf_valid       (buf_valid),
+    .buf_ready       (buf_ready),
+    .buf_word        (buf_word),
+    .sym_valid       (sym_valid),
+    .sym_ready       (sym_ready),
+    .sym_i           (sym_i),
+    .sym_q           (sym_q),
+    .sym_c_i         (sym_c_i),
+    .sym_c_q         (sym_c_q),
+    .sym_block_end   (sym_block_end),
+    .sym_mode        (sym_mode),
+    .sym_rotated     (sym_rotated),
+    .sym_fold        (sym_fold),
+    .sym_line_search (sym_line_search),
+    .sym_two_phase   (sym_two_phase),
+    .sym_coef_a      (sym_coef_a),
+    .sym_coef_b      (sym_coef_b),
+    .sym_scale       (sym_scale),
+    .sym_set         (sym_set),
+    .set_busy        (set_busy),
+    .tw_valid        (tw_valid),
+    .tw_ready        (tw_ready),
+    .tw_set          (tw_set),
+    .tw_index        (tw_index),
+    .tw_point        (tw_point),
+    .lock            (lock),
+    .config_error    (read_config_error),
+    .table_word      (table_word),
+    .commit          (commit)
   );
 
   // SEARCH
@@ -195,6 +201,9 @@ module sittang_demap
     .sym_block_end    (sym_block_end),
     .sym_mode         (sym_mode),
     .sym_rotated      (sym_rotated),
+    .sym_fold         (sym_fold),
+    .sym_line_search  (sym_line_search),
+    .sym_two_phase    (sym_two_phase),
     .sym_coef_a       (sym_coef_a),
     .sym_coef_b       (sym_coef_b),
     .sym_scale        (sym_scale),
