@@ -4,6 +4,7 @@ module demap_llr
 (
   input  logic                           clk,
   input  logic                           rst_n,          // synchronized reset
+  input  logic                           scan_en,
   input  logic                           min_valid,
   input  logic [NUM_LLR-1:0][DIST_W-1:0] min_zero,
   input  logic [NUM_LLR-1:0][DIST_W-1:0] min_one,
@@ -28,15 +29,29 @@ module demap_llr
   logic [3:0]                          nbits;
   logic [3:0]                          scale;
   logic                                block_end;
+  logic                                difference_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       difference_valid <= 1'b0;
+    end else begin
+      difference_valid <= min_valid;
+    end
+  end
+
+  demap_clock_gate u_difference_gate (
+    .clk     (clk),
+    .enable  (min_valid),
+    .scan_en (scan_en),
+    .gclk    (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk or negedge rst_n) begin
+    if (!rst_n) begin
       nbits <= '0;
       scale <= '0;
       block_end <= 1'b0;
     end else begin
-      difference_valid <= min_valid;
       nbits <= min_nbits;
       scale <= min_scale;
       block_end <= min_block_end;
@@ -44,7 +59,7 @@ module demap_llr
   end
 
   for (genvar i = 0; i < NUM_LLR; i++) begin : g_difference
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge difference_clk or negedge rst_n) begin
       if (!rst_n) begin
         difference[i] <= '0;
         force_zero[i] <= 1'b0;
@@ -80,13 +95,28 @@ module demap_llr
                                     rounded;
   end
 
+  logic llr_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_valid <= 1'b0;
+    end else begin
+      llr_valid <= difference_valid;
+    end
+  end
+
+  demap_clock_gate u_llr_gate (
+    .clk     (clk),
+    .enable  (difference_valid),
+    .scan_en (scan_en),
+    .gclk    (llr_clk)
+  );
+
+  always_ff @(posedge llr_clk or negedge rst_n) begin
+    if (!rst_n) begin
       llr_data <= '0;
       llr_user <= '0;
     end else begin
-      llr_valid <= difference_valid;
       llr_data <= llr;
       llr_user <= {block_end, nbits};
     end

@@ -383,6 +383,7 @@ module sittang_demap
   demap_llr u_llr (
     .clk           (clk),
     .rst_n         (rst_n_sync),
+    .scan_en       (scan_en),
     .min_valid     (min_valid),
     .min_zero      (min_zero),
     .min_one       (min_one),
