@@ -4,8 +4,10 @@ module demap_line_search #(
 ) (
   input  logic               clk,
   input  logic               rst_n,              // synchronized reset
+  input  logic               scan_en,
 
   // SYMBOL FROM THE TRANSFORM
+  input  logic               start_allowed,      // the transform can accept a rotated 256-QAM symbol
   input  logic               start,              // rotated 256-QAM symbol accepted
   input  logic [TAG_W-1:0]   start_tag,          // its queue entry
   input  logic [7:0]         start_c_i,
@@ -190,7 +192,6 @@ module demap_line_search #(
     if (!rst_n) begin
       held <= 1'b0;
       taken <= 1'b0;
-      tag <= '0;
       setup <= 1'b0;
       dividing <= 1'b0;
       count <= '0;
@@ -205,8 +206,6 @@ module demap_line_search #(
     end else begin
       held <= held_next;
       taken <= column_taken;
-      if (start)
-        tag <= start_tag;
       setup <= start;
       if (setup)
         dividing <= 1'b1;
@@ -231,12 +230,27 @@ module demap_line_search #(
   assign done = last_column;
   assign done_tag = tag;
 
+  // DATAPATH CLOCK
+  // Every datapath register below loads on start or while the symbol is held,
+  // and the last row step comes before read 0 releases the symbol. The gate opens
+  // on held or start_allowed, which covers start and comes from flops.
+  logic search_clk;
+
+  demap_clock_gate u_search_gate (
+    .clk     (clk),
+    .enable  (held | start_allowed),
+    .scan_en (scan_en),
+    .gclk    (search_clk)
+  );
+
   // WEIGHTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
+      tag <= '0;
       weight_i <= '0;
       weight_q <= '0;
     end else if (start) begin
+      tag <= start_tag;
       weight_i <= square(start_c_i);
       weight_q <= square(start_c_q);
     end
@@ -254,7 +268,7 @@ module demap_line_search #(
   assign step_row = divide_step(remainder_row, divisor_row, triple_row);
   assign step_column = divide_step(remainder_column, divisor_column, triple_column);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       negative <= 1'b0;
       remainder_row <= '0;
@@ -298,7 +312,7 @@ module demap_line_search #(
   end
 
   // POSITIONS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_i <= '0;
       offset_q <= '0;
@@ -320,7 +334,7 @@ module demap_line_search #(
                                 quotient_column[16] | digit_column[1], digit_column,
                                 quotient_column[1] & ~last_column, negative, offset_i, offset_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator_row <= '0;
       accumulator_column <= '0;

@@ -4,6 +4,7 @@ module demap_transform
 (
   input  logic        clk,
   input  logic        rst_n,              // synchronized reset
+  input  logic        scan_en,
 
   // SYMBOLS FROM CONFIGURATION
   input  logic        sym_valid,
@@ -207,25 +208,14 @@ module demap_transform
   // search has written its column lines, and the head waits for either.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        queue_symbol[entry] <= '0;
-        queue_column[entry] <= '0;
-        queue_row[entry] <= '0;
-      end
       queue_valid <= '0;
       queue_done <= '0;
       queue_set <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      if (accept) begin
-        queue_symbol[write_pointer] <= incoming;
+      if (accept)
         write_pointer <= next_pointer(write_pointer);
-      end
-      if (turn_valid && turn_last && turn_fold) begin
-        queue_column[turn_tag] <= column;
-        queue_row[turn_tag] <= half_index(turned_high);
-      end
       if (pop)
         read_pointer <= next_pointer(read_pointer);
       for (int entry = 0; entry < DEPTH; entry++) begin
@@ -242,6 +232,29 @@ module demap_transform
         end
       end
     end
+  end
+
+  // An entry's gate opens while sym_ready is high and the write pointer selects
+  // it. This covers every accept and keeps the buffer handshake off the enable.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic    entry_clk;
+    symbol_t symbol;
+
+    demap_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (sym_ready & (write_pointer == POINTER_W'(entry))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n)
+        symbol <= '0;
+      else if (accept && write_pointer == POINTER_W'(entry))
+        symbol <= incoming;
+    end
+
+    assign queue_symbol[entry] = symbol;
   end
 
   assign head = queue_symbol[read_pointer];
@@ -268,10 +281,29 @@ module demap_transform
   end
 
   // OPERANDS
+  // The gate opens while a two-phase symbol can be accepted, which covers every
+  // accept of one, and stays open through the second cycle.
+  logic operand_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
       operand_last <= 1'b0;
+    end else begin
+      operand_valid <= (accept && sym_two_phase) || (operand_valid && !operand_last);
+      operand_last <= operand_valid && !operand_last;
+    end
+  end
+
+  demap_clock_gate u_operand_gate (
+    .clk     (clk),
+    .enable  ((sym_ready & sym_two_phase) | operand_valid),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
       operand_tag <= '0;
       operand_fold <= 1'b0;
       operand_a <= '0;
@@ -279,8 +311,6 @@ module demap_transform
       factor_a <= '0;
       factor_b <= '0;
     end else begin
-      operand_valid <= (accept && sym_two_phase) || (operand_valid && !operand_last);
-      operand_last <= operand_valid && !operand_last;
       if (accept && sym_two_phase) begin
         operand_tag <= write_pointer;
         operand_fold <= sym_fold;
@@ -300,39 +330,52 @@ module demap_transform
   // (1024-NUC: A y_Q + B y_I on the folded point). The factors swap in place
   // between the two, so no multiplexer sits before the multipliers. Each factor
   // is split into a signed high and an unsigned low half to keep the stage short.
+  logic half_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_valid <= 1'b0;
       half_last <= 1'b0;
       half_tag <= '0;
       half_fold <= 1'b0;
-      half_a_low <= '0;
-      half_a_high <= '0;
-      half_b_low <= '0;
-      half_b_high <= '0;
     end else begin
       half_valid <= operand_valid;
       half_last <= operand_last;
       half_tag <= operand_tag;
       half_fold <= operand_fold;
-      if (operand_valid) begin
-        half_a_low <= $signed(operand_a) * $signed({1'b0, factor_a[5:0]});
-        half_a_high <= $signed(operand_a) * $signed(factor_a[11:6]);
-        half_b_low <= $signed(operand_b) * $signed({1'b0, factor_b[5:0]});
-        half_b_high <= $signed(operand_b) * $signed(factor_b[11:6]);
-      end
+    end
+  end
+
+  demap_clock_gate u_half_gate (
+    .clk     (clk),
+    .enable  (operand_valid),
+    .scan_en (scan_en),
+    .gclk    (half_clk)
+  );
+
+  always_ff @(posedge half_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_a_low <= '0;
+      half_a_high <= '0;
+      half_b_low <= '0;
+      half_b_high <= '0;
+    end else begin
+      half_a_low <= $signed(operand_a) * $signed({1'b0, factor_a[5:0]});
+      half_a_high <= $signed(operand_a) * $signed(factor_a[11:6]);
+      half_b_low <= $signed(operand_b) * $signed({1'b0, factor_b[5:0]});
+      half_b_high <= $signed(operand_b) * $signed(factor_b[11:6]);
     end
   end
 
   // PRODUCTS
+  logic product_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_last <= 1'b0;
       product_tag <= '0;
       product_fold <= 1'b0;
-      product_a <= '0;
-      product_b <= '0;
       product_subtract <= 1'b0;
     end else begin
       product_valid <= half_valid;
@@ -340,10 +383,23 @@ module demap_transform
       product_tag <= half_tag;
       product_fold <= half_fold;
       product_subtract <= half_last && !half_fold;
-      if (half_valid) begin
-        product_a <= (24'(half_a_high) <<< 6) + 24'(half_a_low);
-        product_b <= ((24'(half_b_high) <<< 6) + 24'(half_b_low)) ^ {24{half_last && !half_fold}};
-      end
+    end
+  end
+
+  demap_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (half_valid),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_a <= '0;
+      product_b <= '0;
+    end else begin
+      product_a <= (24'(half_a_high) <<< 6) + 24'(half_a_low);
+      product_b <= ((24'(half_b_high) <<< 6) + 24'(half_b_low)) ^ {24{half_last && !half_fold}};
     end
   end
 
@@ -376,11 +432,32 @@ module demap_transform
   end
 
   // ESTIMATES
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  // The column estimate and the window indices of the queue share one gate, open
+  // in both cycles of a 1024-NUC symbol.
+  logic window_clk;
+
+  demap_clock_gate u_window_gate (
+    .clk     (clk),
+    .enable  (turn_valid & turn_fold),
+    .scan_en (scan_en),
+    .gclk    (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
       column <= '0;
-    else if (turn_valid && !turn_last && turn_fold)
-      column <= half_index(turned_high);
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        queue_column[entry] <= '0;
+        queue_row[entry] <= '0;
+      end
+    end else begin
+      if (turn_valid && !turn_last && turn_fold)
+        column <= half_index(turned_high);
+      if (turn_valid && turn_last && turn_fold) begin
+        queue_column[turn_tag] <= column;
+        queue_row[turn_tag] <= half_index(turned_high);
+      end
+    end
   end
 
   // LINE SEARCH
@@ -389,6 +466,8 @@ module demap_transform
   ) u_line_search (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .start_allowed  (sym_ready & sym_line_search),
     .start          (accept & sym_line_search),
     .start_tag      (write_pointer),
     .start_c_i      (sym_c_i),

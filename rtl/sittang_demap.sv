@@ -192,6 +192,7 @@ module sittang_demap
   demap_transform u_transform (
     .clk              (clk),
     .rst_n            (rst_n_sync),
+    .scan_en          (scan_en),
     .sym_valid        (sym_valid),
     .sym_ready        (sym_ready),
     .sym_i            (sym_i),
