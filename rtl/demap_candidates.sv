@@ -6,6 +6,7 @@ module demap_candidates
 ) (
   input  logic                   clk,
   input  logic                   rst_n,          // synchronized reset
+  input  logic                   scan_en,
 
   // JOBS FROM THE TRANSFORM
   input  logic                   job_valid,
@@ -182,7 +183,17 @@ module demap_candidates
   // The cursor steps on every cycle without a gap rather than on issue, to keep
   // issue off its enables. Within a job such a cycle always issues, and one that
   // does not is waiting for read 0, which starts again from the column base.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Only rotated jobs read the cursor, so its gate opens for them alone.
+  logic cursor_clk;
+
+  demap_clock_gate u_cursor_gate (
+    .clk     (clk),
+    .enable  (~gap & job_rotated),
+    .scan_en (scan_en),
+    .gclk    (cursor_clk)
+  );
+
+  always_ff @(posedge cursor_clk or negedge rst_n) begin
     if (!rst_n) begin
       cursor <= '0;
       slope <= '0;
@@ -289,26 +300,56 @@ module demap_candidates
   end
 
   // STAGE R: ADDRESS TO THE BANKS
-  // Addresses, plan and context are loaded every cycle and only the valid bits
-  // follow issue, to keep its fanout small. The banks ignore the address
-  // without rd_en, and every later use is qualified by read0_valid.
+  // Addresses and plan load on issue through their gate, so issue gains no data
+  // fanout. The banks ignore the address without rd_en, and every later use is
+  // qualified by read0_valid.
+  // A job's context is the same for all of its reads, so it loads on the first
+  // read alone, and each later stage copies it on the first read as well.
+  logic read_clk;
+  logic context0_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= '0;
-      rd_addr <= '0;
       read0_valid <= 1'b0;
-      read0 <= '0;
-      context0 <= '0;
-      read0_set <= 1'b0;
     end else begin
       rd_en <= {BANKS{issue}};
       read0_valid <= issue;
+    end
+  end
+
+  demap_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_addr <= '0;
+      read0 <= '0;
+      read0_set <= 1'b0;
+    end else begin
       for (int bank = 0; bank < BANKS; bank++)
         rd_addr[bank] <= {job_set, plan_word[bank]};
       read0 <= plan;
-      context0 <= job_context;
       read0_set <= job_set;
     end
+  end
+
+  demap_clock_gate u_context0_gate (
+    .clk     (clk),
+    .enable  (issue & first_read),
+    .scan_en (scan_en),
+    .gclk    (context0_clk)
+  );
+
+  always_ff @(posedge context0_clk or negedge rst_n) begin
+    if (!rst_n)
+      context0 <= '0;
+    else
+      context0 <= job_context;
   end
 
   assign last_read = read0_valid & read0.last;
@@ -317,28 +358,53 @@ module demap_candidates
   // STAGES R+1 AND R+2: WAIT FOR THE READ REGISTER
   // Stage 2 holds a read for both of its slots. The next read comes two cycles
   // later, so the stage 2 flops drive the slot and turn selects directly.
+  logic context1_clk;
+  logic context2_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read1_valid <= 1'b0;
       read1 <= '0;
-      context1 <= '0;
       read2_valid <= 1'b0;
       read2 <= '0;
-      context2 <= '0;
       slot1_valid <= 1'b0;
     end else begin
       read1_valid <= read0_valid;
       read2_valid <= read1_valid;
       slot1_valid <= read2_valid;
-      if (read0_valid) begin
+      if (read0_valid)
         read1 <= read0;
-        context1 <= context0;
-      end
-      if (read1_valid) begin
+      if (read1_valid)
         read2 <= read1;
-        context2 <= context1;
-      end
     end
+  end
+
+  demap_clock_gate u_context1_gate (
+    .clk     (clk),
+    .enable  (read0_valid & read0.first),
+    .scan_en (scan_en),
+    .gclk    (context1_clk)
+  );
+
+  always_ff @(posedge context1_clk or negedge rst_n) begin
+    if (!rst_n)
+      context1 <= '0;
+    else
+      context1 <= context0;
+  end
+
+  demap_clock_gate u_context2_gate (
+    .clk     (clk),
+    .enable  (read1_valid & read1.first),
+    .scan_en (scan_en),
+    .gclk    (context2_clk)
+  );
+
+  always_ff @(posedge context2_clk or negedge rst_n) begin
+    if (!rst_n)
+      context2 <= '0;
+    else
+      context2 <= context1;
   end
 
   assign feed_valid = {BANKS{read2_valid | (slot1_valid & read2.second_slot)}};
@@ -390,6 +456,10 @@ module demap_candidates
   end
 
   // STAGES R+2 AND R+3: LANE INPUT REGISTER
+  // The context copy loads in the cycle after context2 does, so it follows
+  // context2 one cycle late exactly as a copy on every cycle would.
+  logic ctx_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid <= '0;
@@ -399,6 +469,26 @@ module demap_candidates
       ctx_valid <= 1'b0;
       ctx_first <= 1'b0;
       ctx_last <= 1'b0;
+    end else begin
+      lane_valid <= feed_valid;
+      lane_x_i <= next_x_i;
+      lane_x_q <= next_x_q;
+      lane_label <= next_label;
+      ctx_valid <= read2_valid | slot1_valid;
+      ctx_first <= read2_valid & read2.first;
+      ctx_last <= slot1_valid & read2.last;
+    end
+  end
+
+  demap_clock_gate u_ctx_gate (
+    .clk     (clk),
+    .enable  (read2_valid & read2.first),
+    .scan_en (scan_en),
+    .gclk    (ctx_clk)
+  );
+
+  always_ff @(posedge ctx_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ctx_y_i <= '0;
       ctx_y_q <= '0;
       ctx_c_i <= '0;
@@ -408,13 +498,6 @@ module demap_candidates
       ctx_scale <= '0;
       ctx_block_end <= 1'b0;
     end else begin
-      lane_valid <= feed_valid;
-      lane_x_i <= next_x_i;
-      lane_x_q <= next_x_q;
-      lane_label <= next_label;
-      ctx_valid <= read2_valid | slot1_valid;
-      ctx_first <= read2_valid & read2.first;
-      ctx_last <= slot1_valid & read2.last;
       ctx_y_i <= context2.y_i;
       ctx_y_q <= context2.y_q;
       ctx_c_i <= context2.c_i;

@@ -257,6 +257,7 @@ module sittang_demap
   ) u_candidates (
     .clk              (clk),
     .rst_n            (rst_n_sync),
+    .scan_en          (scan_en),
     .job_valid        (job_valid),
     .job_ready        (job_ready),
     .job_mode         (job_mode),
