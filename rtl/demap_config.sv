@@ -4,6 +4,7 @@ module demap_config
 (
   input  logic        clk,
   input  logic        rst_n,              // synchronized reset
+  input  logic        scan_en,
   input  logic        table_ready,
 
   // CELL BUFFER
@@ -76,11 +77,21 @@ module demap_config
   logic [3:0]  scale;
   logic [7:0]  table_pointer;
   logic        active_set;
+  logic        register_clk;
 
   assign register_write = present & is_register;
   assign commit = register_write & (register_address == REG_COMMIT);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every register here loads on a configuration or table word, so the gate
+  // opens on any such word at the read side.
+  demap_clock_gate u_register_gate (
+    .clk     (clk),
+    .enable  (present & ~is_symbol),
+    .scan_en (scan_en),
+    .gclk    (register_clk)
+  );
+
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_next <= MODE_QPSK;
       rotated_next <= 1'b0;

@@ -135,6 +135,7 @@ module sittang_demap
   demap_config u_config (
     .clk             (clk),
     .rst_n           (rst_n_sync),
+    .scan_en         (scan_en),
     .table_ready     (table_ready),
     .buf_valid       (buf_valid),
     .buf_ready       (buf_ready),
