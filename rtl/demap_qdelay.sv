@@ -101,7 +101,18 @@ module demap_qdelay
   // The last cell of a rotated block also closes the block's wrap-around symbol.
   assign word_b = {5'd0, 1'b1, 1'b0, 1'b0, first_csi, first_q, cell_csi, cell_i};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens on any cell waiting at the input queue, which covers every
+  // take of a cell and keeps item_ready off the enable.
+  logic pairing_clk;
+
+  demap_clock_gate u_pairing_gate (
+    .clk     (clk),
+    .enable  (item_valid & ~item_config),
+    .scan_en (scan_en),
+    .gclk    (pairing_clk)
+  );
+
+  always_ff @(posedge pairing_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_rotated <= 1'b0;
       first_q <= 12'd0;
