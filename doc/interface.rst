@@ -79,7 +79,7 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable
+     - Scan shift enable. Also opens every clock gate.
    * - ``test_mode``
      - in
      - 1

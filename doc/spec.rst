@@ -24,7 +24,10 @@ ping-pong of two 256x48 SRAMs.
 
 ``demap_config`` reads the buffer in order. It applies configuration and table
 words and passes each symbol on with the mode, coefficients, table set and
-scale in force at that point of the stream. ``demap_transform`` finds the
+scale in force at that point of the stream. At each ``COMMIT`` it also decodes
+the new mode into three registered flags for the transform (1024-NUC, rotated
+256-QAM and either of the two), so the transform's accept path holds no
+decode. ``demap_transform`` finds the
 search window, and ``demap_candidates`` issues the table reads and feeds the
 candidate points to the lanes. The four point-table banks return eight points
 per read. Each lane computes one weighted distance per cycle, the minimum trees
@@ -560,6 +563,182 @@ cycle at the end of each rotated block. The sustained workload bench run prints
 and fails above 16. The weighted run prints ``FIGURE rotated_cell_cycles X`` for a
 sustained stretch of rotated 256-QAM cells (``tests/cases/rotated_workload``) and
 fails above 16 as well.
+
+Clock gating
+------------
+
+Registers that hold their value through most cycles sit behind clock gates.
+Each gate is a ``demap_clock_gate``, the kit's latch-based ``sg13g2_slgcp_1``
+with ``scan_en`` on its test enable, so scan shift opens every gate. Gated
+registers keep their asynchronous reset, which acts without a clock. The lanes,
+the minimum trees and the valid, handshake and pointer flops stay on the free
+clock, because they load in most cycles or steer the gates.
+
+A gate sits about 0.5 ns ahead of its registers in the clock tree, so its enable
+has that much less time than a register input. We therefore take every enable
+from flops through at most about three gate levels, and never from an input
+port. An exact enable opens only in cycles where its registers load, and they
+are written on every edge of the gated clock. Where the load condition itself
+is too deep, the gate opens on a wider condition from flops and the load
+condition stays on the data side. The accept of the transform is such a case,
+because it comes through the read queue of the cell buffer and the
+configuration decode, so the transform's gates use ``sym_ready`` instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 33 8 24 8
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Kind
+   * - ``u_input.g_entry[e].u_gate``, 3
+     - skid queue entry e
+     - 41 each
+     - ``keep`` at write pointer e
+     - exact
+   * - ``u_qdelay.g_entry[e].u_gate``, 2
+     - pairing output entry e
+     - 48 each
+     - ``entry_load[e]``
+     - exact
+   * - ``u_qdelay.u_pairing_gate``
+     - ``block_rotated``, ``first_q``, ``first_csi``, ``previous_i``,
+       ``previous_csi``, ``previous_start``
+     - 42
+     - ``item_valid`` of a cell
+     - wide
+   * - ``u_cell_buffer.g_read[b].u_gate``, 2
+     - read register of buffer b
+     - 48 each
+     - ``stage1_valid`` of buffer b
+     - exact
+   * - ``u_cell_buffer.g_queue[e].u_gate``, 4
+     - prefetch queue entry e
+     - 48 each
+     - ``stage2_valid`` at write pointer e
+     - exact
+   * - ``u_config.u_register_gate``
+     - configuration registers, mode flags, ``table_pointer``,
+       ``active_set``, ``lock``
+     - 73
+     - a configuration or table word at the read side
+     - wide
+   * - ``u_point_table.u_point_gate``
+     - ``write_point``
+     - 32
+     - table word accepted
+     - exact
+   * - ``u_point_table.g_read[b].u_gate``, 4
+     - read register of bank b
+     - 64 each
+     - ``read_last[b]``
+     - exact
+   * - ``u_transform.g_entry[e].u_gate``, 4
+     - ``queue_symbol[e]``
+     - 50 each
+     - ``sym_ready`` at write pointer e
+     - wide
+   * - ``u_transform.u_operand_gate``
+     - ``operand_tag``, ``operand_fold``, ``operand_a``, ``operand_b``,
+       ``factor_a``, ``factor_b``
+     - 51
+     - ``sym_ready`` of a two-phase symbol, or ``operand_valid``
+     - wide
+   * - ``u_transform.u_half_gate``
+     - half products
+     - 74
+     - ``operand_valid``
+     - exact
+   * - ``u_transform.u_product_gate``
+     - ``product_a``, ``product_b``
+     - 48
+     - ``half_valid``
+     - exact
+   * - ``u_transform.u_window_gate``
+     - ``column``, ``queue_column``, ``queue_row``
+     - 45
+     - ``turn_valid`` of a 1024-NUC symbol
+     - wide
+   * - ``u_transform.u_line_search.u_search_gate``
+     - weights, dividers, positions, line bases and slopes, ``tag``
+     - 378
+     - ``held`` or ``start_allowed``
+     - wide
+   * - ``u_candidates.u_read_gate``
+     - ``rd_addr``, ``read0``, ``read0_set``
+     - 31
+     - ``issue``
+     - exact
+   * - ``u_candidates.u_context0_gate``
+     - ``context0``
+     - 50
+     - ``issue`` of a first read
+     - exact
+   * - ``u_candidates.u_context1_gate``
+     - ``context1``
+     - 50
+     - ``read0_valid`` of a first read
+     - exact
+   * - ``u_candidates.u_context2_gate``
+     - ``context2``
+     - 50
+     - ``read1_valid`` of a first read
+     - exact
+   * - ``u_candidates.u_ctx_gate``
+     - context to the lanes and trees (``ctx_y_i`` to ``ctx_block_end``)
+     - 50
+     - ``read2_valid`` of a first read
+     - exact
+   * - ``u_candidates.u_cursor_gate``
+     - ``cursor``, ``slope``
+     - 43
+     - no ``gap`` and ``job_rotated``
+     - wide
+   * - ``u_llr.u_difference_gate``
+     - stage R+11 (differences, force flags, ``nbits``, ``scale``,
+       ``block_end``)
+     - 321
+     - ``min_valid``
+     - exact
+   * - ``u_llr.u_llr_gate``
+     - ``llr_data``, ``llr_user``
+     - 77
+     - ``difference_valid``
+     - exact
+   * - ``u_output_fifo.g_entry[e].u_gate``, 15
+     - FIFO entry e
+     - 77 each
+     - ``llr_valid`` at write pointer e
+     - exact
+   * - ``u_output_fifo.u_head_gate``
+     - ``m_axis_tdata``, ``m_axis_tuser``
+     - 77
+     - ``llr_valid`` or a non-empty store
+     - wide
+
+These are 51 gates in all. A few of them need a rule that is not obvious from
+the load conditions.
+
+* An output FIFO entry is written whenever ``llr_valid`` is high and the write
+  pointer selects it, even when the beat goes straight to the head register.
+  The write pointer and the count advance only when the beat stays in the
+  store. The entry is free in that cycle, because the head register refills
+  whenever the store holds a beat. A full store therefore means 16 beats in the
+  FIFO, and the credit of the candidate generator then keeps ``llr_valid`` low.
+  An assertion checks that no beat arrives while the store is full.
+  ``m_axis_tready`` thus reaches flop inputs only.
+* A job's context is the same for all of its reads, so the candidate generator
+  loads it on the first read only, and every later stage copies it on the
+  first read as well. Each context register then holds the value it would hold
+  if it loaded on every read.
+* Every datapath register of the line search loads in the cycle of acceptance
+  or within the 12 cycles after it. ``start_allowed`` covers the acceptance and
+  ``held`` the rest, because the symbol is held until the cycle after its read
+  0, which comes 12 cycles after acceptance at the earliest.
+* The cursor of the candidate generator is read only by rotated 256-QAM jobs,
+  each of which starts its lines from the base at read 0 and read 4.
 
 Size
 ----
