@@ -11,8 +11,10 @@ source constraints/llr_output.sdc
 source constraints/status_chain.sdc
 source constraints/test_ports.sdc
 
-# STATIC TEST CONTROLS
-# Scan enable and test mode hold one value through every functional and shift cycle, and shift runs
-# at 40 ns with 16 ns outside, so their paths get four functional cycles here and no tighter bound.
-set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode}]
-set_multicycle_path -hold 3 -from [get_ports {scan_en test_mode}]
+# TEST CONTROLS AND RESET
+# Scan enable and test mode change only between test cycles, which run at 40 ns with 16 ns outside,
+# and the reset reaches every flop through the synchronizer's bypass only in capture. Their paths
+# get four functional cycles here and no tighter bound. The hold and removal checks stay at the
+# launching edge, as in capture.
+set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode rst_n}]
+set_multicycle_path -hold 3 -from [get_ports {scan_en test_mode rst_n}]

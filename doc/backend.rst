@@ -46,12 +46,14 @@ Clock tree
 
 The clock enters on the west edge level with the middle of the logic band. A ``sg13g2_buf_16``
 at the pin drives the wire east to the roots of the tree, which the tree builder puts near the
-middle of the registers. From there an H-tree of ``sg13g2_buf_8`` reaches leaf buffers
-(``sg13g2_buf_4``) that drive clusters of at most 8 registers within 60 um, with a buffer every
+middle of the registers. From there an H-tree of ``sg13g2_buf_8`` reaches leaf buffers, also
+``sg13g2_buf_8``, that drive clusters of at most 8 registers within 60 um, with a buffer every
 200 um along the branches. Up to release 1.0 the tree builder chose ``sg13g2_buf_16`` for every
 level, which put 27.6 mW of the 69.1 mW sign-off figure in the clock network
-(``runs/power_release_1_0.rst``). The cluster size
-comes from Liberty's fanout limit of 8, which binds clock nets as well. The 31 clock gates are
+(``runs/power_release_1_0.rst``). Leaves of ``sg13g2_buf_4`` would save a little more, but on the
+release 1.1 netlist with 51 clock gates they put the latest register at 2.647 ns after the tree
+stage, against 2.395 ns with ``sg13g2_buf_8`` and the 2.7 ns limit (``runs/route8.rst``). The cluster size
+comes from Liberty's fanout limit of 8, which binds clock nets as well. The 51 clock gates are
 sinks of a second tree from the same pin, and the tree builder puts delay buffers at the root of
 the register tree so that the gated registers arrive with the others.
 
@@ -75,10 +77,8 @@ Settings, in ``flow/backend.mk``:
      - 200 um
    * - ``TREE_ROOT_BUFFER`` (pin buffer, SRAM taps)
      - ``sg13g2_buf_16``
-   * - ``TREE_BRANCH_BUFFER``
+   * - ``TREE_BUFFER``
      - ``sg13g2_buf_8``
-   * - ``TREE_LEAF_BUFFER``
-     - ``sg13g2_buf_4``
    * - ``TRUNK_MIN_SINKS``
      - 64
    * - ``SRAM_CLOCK_LEAD``

@@ -272,3 +272,92 @@ Found in the flow
      - The buffers stand side by side along the south edge of the arm, both MX with their
        pins facing north, and the input stage and Q-delay unit sit in the arm above them.
      - run route-1 against route-2 in ``runs/``; ``scripts/check_floorplan.tcl``
+
+Power recovery of release 1.1
+-----------------------------
+
+The power plan of release 1.1 (Power and Clock gating in the specification) was read against
+the requirements and the plan before its first flow run. The first four rows were set as
+conditions on the plan itself, and the reading of the changed RTL added the R4 rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - PR1
+     - A saving judged from any figure other than the command's, or against a baseline
+       other than release 1.0's, would not show the 15% that the specification asks for.
+     - high
+     - The targets are ``[[goal]]`` bounds on ``power_mw``: 58.7 mW in
+       ``signoff/sittang_demap.toml`` and 55.91 mW in ``signoff/sittang_demap_rotated.toml``,
+       15% below the 69.1 mW and 65.778 mW that the same command gave on release 1.0's
+       database.
+     - goals of both configurations in ``make signoff``; ``runs/power_release_1_0.rst``
+   * - PR2
+     - The sign-off workload is 64-QAM full search, where the transform and the line search
+       stand idle. Gating them shows a saving there even if the rotated 256-QAM case gains
+       nothing or breaks.
+     - high
+     - The weighted rotated 256-QAM run (``test=weighted``) is measured the same way on both
+       databases, with its own goal.
+     - ``signoff/sittang_demap_rotated.toml`` in ``make signoff``; bench runs
+       ``test=weighted`` and ``test=strips``
+   * - PR3
+     - ``m_axis_tready`` reached the output FIFO's entry gates through the head-register
+       bypass. It was release 1.0's worst setup path (+0.069 ns), and a weaker buffer or one
+       more tree level below those gates would fail it.
+     - high
+     - The entries follow the write pointer alone, and the head data gate opens on
+       ``llr_valid`` or a non-empty store. ``m_axis_tready`` reaches flop inputs only.
+     - ``scripts/check_flow.tcl`` (fails on release 1.0's placed database; fault
+       ``tready_gate_enable``); bench runs ``test=backpressure``
+   * - PR4
+     - The power figure counts no glitches, so removing a pipeline register would show a
+       saving that the block would not have, and would move the 14-cycle drain.
+     - medium
+     - No register is removed. The synthesized netlist keeps every flop of release 1.0 and
+       adds the three mode flags.
+     - flop counts in the scan netlist; sign-off's ``equiv`` and ``rtl``; RTL drain assertion
+   * - R4-1
+     - The specification said that every gate enable comes from flops through at most about
+       three gate levels. The candidate generator's read and context gates take ``issue``
+       (six and eight levels), and the Q-delay entry gates fifteen. With an ideal clock at
+       the slow corner they had 3.2 to 3.5 ns of slack on the synthesized netlist.
+     - low
+     - The specification now states the rule that holds: enables come from flops and never
+       from a port, and the clock tree stage sizes up a failing enable driver.
+     - clock tree stage and sign-off timing of the release run
+   * - R4-2
+     - The back-end notes still counted 31 clock gates, and the RTL has 51.
+     - low
+     - Corrected.
+     -
+
+The reading also worked these cases without finding a fault:
+
+* Release 1.0 and 1.1 RTL side by side on one random stream (every mode, commits and table
+  reloads with symbols in flight, scale changes, framing and type errors, input gaps,
+  ``m_axis_tready`` high, at 50%, at 10% or low for over 100 cycles, resets in mid-traffic),
+  compared at every port in every cycle: 104 seeds of 400,000 cycles in Verilator with
+  assertions on, and 4 seeds of 30,000 to 40,000 cycles in Icarus with four-state compares,
+  with no difference and no assertion fired.
+* Every load condition of the 27 gated register blocks implies its gate's enable, including
+  the line search (loads from acceptance to 12 cycles after it, while ``held`` stays high
+  until the cycle after read 0) and the context chain loaded on first reads.
+* The FIFO credit keeps at most 15 beats in the FIFO when a beat arrives, so the entry at
+  the write pointer is free.
+* The mode flags load in the commit branch with ``mode`` and ``rotated``, from the same
+  next values, and agree at reset.
+* No input port reaches a gate enable, and ``scan_en`` reaches the test enable of all 51
+  gates. Every gated register keeps its asynchronous reset.
+* No register is removed (6,106 flop bits in the synthesized release 1.0 RTL, 6,109 in 1.1),
+  16 cycles per cell and the 14-cycle drain hold, and ``scripts/x_after_reset.py`` passes.
+
+Not covered by the reading: timing of the new enables on a database with a clock tree, which
+the flow run judges, and the effect of the gates on stuck-at coverage, which no tool here
+measures.

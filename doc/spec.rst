@@ -564,6 +564,40 @@ and fails above 16. The weighted run prints ``FIGURE rotated_cell_cycles X`` for
 sustained stretch of rotated 256-QAM cells (``tests/cases/rotated_workload``) and
 fails above 16 as well.
 
+Power
+-----
+
+The power figure is the sign-off command's, at the typical corner (1.20 V,
+25 C), from the activity of a bench run on the routed netlist. Release 1.0 gave
+69.1 mW on the sign-off workload (``test=workload``, 64-QAM full search) and
+65.778 mW on the weighted rotated 256-QAM run (``test=weighted``). The
+specification asks for at least 15% less on each, measured the same way on
+both databases: at most 58.7 mW and 55.91 mW. Both are goals of the sign-off
+configurations, and no other figure counts.
+
+The breakdown of release 1.0 (``runs/power_release_1_0.rst``) shows where the
+power goes. The clock network drew 27.6 mW, because the tree builder had chosen
+``sg13g2_buf_16`` for all 1,288 tree buffers, and the 3,887 flops on the free
+clock drew 26.5 mW, about 6 uW each in every cycle, while a flop changes in 9%
+of the cycles on average. The transform and the line search (842 flops) stood
+idle on the sign-off workload and still drew 10.7 mW. We recover power in three
+places, with the outline, pins, clock, throughput and testbench unchanged:
+
+* The drive of the tree. Branches and leaves are ``sg13g2_buf_8``, whose input
+  is half that of ``sg13g2_buf_16``, and only the pin buffer and the SRAM taps
+  stay ``sg13g2_buf_16``. Smaller leaves would save more, but the insertion
+  delay must stay at or below 2.7 ns at the slow corner, and the gated branches
+  already set the latest registers.
+* Clock gates on register groups that hold through most cycles, with the leaf
+  buffers below them (next section). Each gate takes its enable from flops, so
+  the functional worst path does not move onto a gate.
+* Data-side activity. The candidate contexts load once per job instead of on
+  every read, and the output FIFO entries follow the write pointer.
+
+No pipeline register is removed, because the figure counts no glitches and the
+saving would not be real. The running minima stay on the free clock, since an
+enable there would have to come from the one-cycle compare and select itself.
+
 Clock gating
 ------------
 
@@ -575,9 +609,13 @@ the minimum trees and the valid, handshake and pointer flops stay on the free
 clock, because they load in most cycles or steer the gates.
 
 A gate sits about 0.5 ns ahead of its registers in the clock tree, so its enable
-has that much less time than a register input. We therefore take every enable
-from flops through at most about three gate levels, and never from an input
-port. An exact enable opens only in cycles where its registers load, and they
+has that much less time than a register input. Every enable therefore comes
+from flops and never from an input port. Most are a flop or a gate or two
+behind one. The deepest are the candidate generator's read and context gates,
+which take ``issue`` (six and eight levels), and the Q-delay entry gates of
+release 1.0 (fifteen). With an ideal clock on the synthesized netlist these had
+3.2 to 3.5 ns of slack, and the clock tree stage sizes up the driver of any
+enable that misses. An exact enable opens only in cycles where its registers load, and they
 are written on every edge of the gated clock. Where the load condition itself
 is too deep, the gate opens on a wider condition from flops and the load
 condition stays on the data side. The accept of the transform is such a case,

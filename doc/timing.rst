@@ -157,12 +157,15 @@ The mode files carry no exception beyond their case analysis. The flow reads
 ``sittang_demap_flow.sdc``, which has the functional budgets and leaves ``scan_en`` and
 ``test_mode`` free, so that placement, the clock tree stage and routing repair the shift and
 capture paths along with the functional ones: hold on every chain link, ``rst_n`` through the
-reset bypass, the SRAM read bypasses and the scan enable pins. The two controls get four
-functional cycles for setup (28.6 ns less 3.6 ns outside), which keeps the reset bypass and the
-SRAM test muxes from being sized for a transition that never happens at speed. Their hold check
-stays at the launching edge, which for ``scan_en`` is the change that capture times. The setup
-budget is 1.2 ns looser than the 23.8 ns that capture gives ``scan_en``, so the ECO stage judges
-every sign-off mode with extracted parasitics, one pass each. Sign-off never reads this file.
+reset bypass, the SRAM read bypasses and the scan enable pins. The two controls and ``rst_n``
+get four functional cycles for setup (28.6 ns less 3.6 ns outside), which keeps the reset
+bypass, the reset tree and the SRAM test muxes from being sized for a transition that never
+happens at speed. Their hold and removal checks stay at the launching edge, which for
+``scan_en`` and ``rst_n`` is the change that capture times. These are the flow's only
+exceptions, and every path they cover is timed without them in a sign-off mode: ``rst_n`` into
+the synchronizer at 7.14 ns in ``func``, and all of them at 40 ns in ``capture``. The setup
+budget is 1.2 ns looser than the 23.8 ns that capture gives, so the ECO stage judges every
+sign-off mode with extracted parasitics, one pass each. Sign-off never reads this file.
 
 SRAM paths
 ----------

@@ -7,15 +7,15 @@ KLAYOUT_TECH = $(FLOW_DIR)/klayout.lyt
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds every net of the tree, the leaf clusters included. The tree
-# is built from sg13g2_buf_8 above the leaves and sg13g2_buf_4 at them: the builder's own choice,
-# sg13g2_buf_16 everywhere, spent 27.6 mW of release 1.0's 69.1 mW in the clock network. Only the
-# pin buffer and the SRAM taps stay at sg13g2_buf_16.
+# is built from sg13g2_buf_8: the builder's own choice, sg13g2_buf_16 everywhere, spent 27.6 mW of
+# release 1.0's 69.1 mW in the clock network. Leaves of sg13g2_buf_4 put the latest register at
+# 2.65 ns after the tree with 51 clock gates, too close to the 2.7 ns limit. Only the pin buffer
+# and the SRAM taps stay at sg13g2_buf_16.
 export TREE_CLUSTER_SIZE = 8
 export TREE_CLUSTER_DIAMETER = 60
 export TREE_BUFFER_DISTANCE = 200
 export TREE_ROOT_BUFFER = sg13g2_buf_16
-export TREE_BRANCH_BUFFER = sg13g2_buf_8
-export TREE_LEAF_BUFFER = sg13g2_buf_4
+export TREE_BUFFER = sg13g2_buf_8
 export TRUNK_MIN_SINKS = 64
 export SRAM_CLOCK_LEAD = 0.5
 export SRAM_TAP_NS_PER_UM = 0.0005

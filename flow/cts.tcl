@@ -36,9 +36,9 @@ clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $::env(TREE_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(TREE_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(TREE_BUFFER_DISTANCE) \
-  -buf_list [list $::env(TREE_LEAF_BUFFER) $::env(TREE_BRANCH_BUFFER)] \
-  -root_buf $::env(TREE_BRANCH_BUFFER) \
-  -sink_clustering_buffer $::env(TREE_LEAF_BUFFER) \
+  -buf_list $::env(TREE_BUFFER) \
+  -root_buf $::env(TREE_BUFFER) \
+  -sink_clustering_buffer $::env(TREE_BUFFER) \
   -apply_ndr none \
   -repair_clock_nets
 
