@@ -450,7 +450,7 @@ do not cover the L on Metal1 to Metal5 and TopMetal1 and nothing else, when anyt
 TopMetal2, or when a pin, obstruction or top-cell shape lies in the notch.
 
 ``make worst-paths`` lists the five worst setup paths at the slow corner and the five worst hold
-paths at the fast corner of the functional mode, each timed in a session with only its corner
+paths at the fast corner of each mode (``func``, ``shift``, ``capture``), each timed in a session with only its corner
 and the views' SPEF loaded (``scripts/worst_paths.tcl``). It gives the start and end points, the
 slack, the logic depth and the largest single stage. The depth and the largest stage count from
 the launching register's output, so the clock-to-output arc is not among them.

@@ -320,8 +320,9 @@ conditions on the plan itself, and the reading of the changed RTL added the R4 r
      - The power figure counts no glitches, so removing a pipeline register would show a
        saving that the block would not have, and would move the 14-cycle drain.
      - medium
-     - No register is removed. The synthesized netlist keeps every flop of release 1.0 and
-       adds the three mode flags.
+     - No register is removed. The scan netlist keeps every flop of release 1.0 and has
+       5,783 against 5,776: the three mode flags, and one bit of each transform queue entry
+       that synthesis dropped in release 1.0 and keeps behind the entry's gate.
      - flop counts in the scan netlist; sign-off's ``equiv`` and ``rtl``; RTL drain assertion
    * - R4-1
      - The specification said that every gate enable comes from flops through at most about

@@ -153,11 +153,15 @@ check-pins: $(FLOW_VIEWS)/sittang_demap.lef $(FLOW_VIEWS)/pin_order.cfg $(FLOW_V
 	$(PYTHON) scripts/check_pins.py $^ $(PLATFORM_HOME)/sg13g2.map
 
 # WORST PATHS
-# The five worst setup paths at the slow corner and hold paths at the fast corner of the
-# functional mode, one corner per session, with the views' extraction.
+# The five worst setup paths at the slow corner and hold paths at the fast corner of each mode,
+# one corner per session, with the views' extraction.
+WORST_MODES = func shift capture
+
 worst-paths: $(FLOW_DIR)/6_final.odb $(FLOW_VIEWS)/sittang_demap_slow.lib $(FLOW_VIEWS)/sittang_demap_fast.lib
-	STAGE_INPUT=$< WORST_CORNER=slow WORST_CHECK=setup WORST_SPEF=$(FLOW_VIEWS)/sittang_demap_slow.spef \
-	  WORST_SDC=constraints/sittang_demap_func.sdc openroad -no_init -exit scripts/worst_paths.tcl > $(FLOW_LOGS)/worst_setup_slow.txt
-	STAGE_INPUT=$< WORST_CORNER=fast WORST_CHECK=hold WORST_SPEF=$(FLOW_VIEWS)/sittang_demap_fast.spef \
-	  WORST_SDC=constraints/sittang_demap_func.sdc openroad -no_init -exit scripts/worst_paths.tcl > $(FLOW_LOGS)/worst_hold_fast.txt
-	grep -A5 "^#   start" $(FLOW_LOGS)/worst_setup_slow.txt $(FLOW_LOGS)/worst_hold_fast.txt
+	for mode in $(WORST_MODES); do \
+	  STAGE_INPUT=$< WORST_CORNER=slow WORST_CHECK=setup WORST_SPEF=$(FLOW_VIEWS)/sittang_demap_slow.spef \
+	    WORST_SDC=constraints/sittang_demap_$$mode.sdc openroad -no_init -exit scripts/worst_paths.tcl > $(FLOW_LOGS)/worst_setup_slow_$$mode.txt || exit 1; \
+	  STAGE_INPUT=$< WORST_CORNER=fast WORST_CHECK=hold WORST_SPEF=$(FLOW_VIEWS)/sittang_demap_fast.spef \
+	    WORST_SDC=constraints/sittang_demap_$$mode.sdc openroad -no_init -exit scripts/worst_paths.tcl > $(FLOW_LOGS)/worst_hold_fast_$$mode.txt || exit 1; \
+	done
+	grep -A5 "^#   start" $(FLOW_LOGS)/worst_setup_slow_*.txt $(FLOW_LOGS)/worst_hold_fast_*.txt

@@ -75,7 +75,7 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
 | `make signoff` | The flow to GDS and the views, `signoff run signoff/sittang_demap.toml` with every check (`SIGNOFF_FLAGS=--record` to record), then the own checks: scan shift, four-state reset, floorplan, clock, pins and Liberty models |
 | `make views` | GDS, LEF, routed netlist, Liberty (slow, typ, fast), SPEF per corner, one SDC per mode and the pin order in `build/flow/views` |
 | `make update-views` | Copies the LEF and the three Liberty models to `views/`, where they are committed as generated files |
-| `make worst-paths` | The five worst setup paths (slow) and hold paths (fast) of the functional mode |
+| `make worst-paths` | The five worst setup paths (slow) and hold paths (fast) of each mode |
 | `make unit-sizes` | Cells, flops and area by unit from hierarchical synthesis |
 | `make proof`, `make cases` | The search proofs; the bench cases from the reference model |
 | `make picture` | `doc/layout.png` from the newest database |
