@@ -131,7 +131,12 @@ Reset and test mode
   timed only with both at 0.
 * For scan shift, ``scan_en``, ``test_mode`` and ``rst_n`` are held at 1 and the clock runs at
   25 MHz at most. ``test_mode`` bypasses the reset synchronizer and selects the SRAM test path.
-  No other test mode is timed.
+* For scan capture, ``test_mode`` is held at 1 and the clock runs at 25 MHz at most. ``scan_en``
+  falls before the capture edge and rises after it, and ``rst_n`` reaches every flop directly
+  through the bypass, so the tester controls the reset. Both are timed from their pins with
+  16 ns outside, like every port in the test modes. A change of ``test_mode`` is not timed and
+  must happen between test sessions, with the clock stopped.
+* Since release 1.1, 51 clock gates sit behind ``scan_en``, which opens all of them in shift.
 
 Port budgets
 ------------
@@ -146,7 +151,7 @@ uncertainty and 5% on-chip variation.
    * - Interface
      - Ports
      - Outside, functional
-     - Outside, shift
+     - Outside, shift and capture
      - Load on outputs
    * - Cell input
      - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tready``
@@ -241,8 +246,8 @@ not shipped.
    * - ``sittang_demap_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - slow, typical, fast
      - corner-specific resistance (the capacitance is scaled)
-   * - ``sittang_demap_func.sdc``, ``_shift.sdc``
-     - functional, scan shift
+   * - ``sittang_demap_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - functional, scan shift, scan capture
      - nothing for the block, but they name one of its registers
    * - ``sittang_demap_slow.lib``
      - 1.08 V, 125 C
@@ -271,7 +276,7 @@ The Liberty models are timing models of the functional mode, for the chip's timi
 * They have no power figures and no ``pg_pin`` groups. ``VDD`` and ``VSS`` appear as signal
   inputs without arcs.
 * ``scan_en`` and ``test_mode`` have no arcs, because the functional mode holds them at 0. The
-  shift mode is timed on the block itself.
+  shift and capture modes are timed on the block itself.
 * The setup and hold values of the inputs contain the block's 5% on-chip variation, because
   ``write_timing_model`` leaves it out of constraint arcs. The clock to output arcs do not, since
   the chip derates them as cell delays. A chip that uses a derate other than 5% must have the
