@@ -44,8 +44,26 @@ proc misses {mode} {
   return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
 }
 
+# CLOCK FANOUT
+# For the smaller gated nets the tree builder gave the first buffer 16 loads, twice the Liberty
+# limit, which the route stage cannot repair on a clock net (run route-8). Those loads are split
+# here by position into groups of at most 8, each behind a new tree buffer.
+proc clock_fanout_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[regexp {^((?:clkbuf|delaybuf)_\S+)/X\s.*\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+set clock_splits {}
+if {$mode eq "func"} { set clock_splits [clock_fanout_misses] }
+puts "eco $mode: [llength $clock_splits] clock buffers over the fanout limit"
+
 # An unchanged database keeps its parasitics, which go on to the next pass.
-if {![misses $mode]} {
+if {![misses $mode] && [llength $clock_splits] == 0} {
   puts "eco $mode: nothing to repair, the database passes unchanged"
   write_db $::env(STAGE_OUTPUT)
   foreach corner [concat nominal [dict keys $::env(ROUTE_CAPACITANCE_SCALE)]] {
@@ -72,6 +90,37 @@ foreach net [$block getNets] {
 # net and its extracted wire. The drivers of slew and capacitance misses go up one drive strength
 # of their own function per round. Only hold repair adds cells, short ones beside their loads.
 global_route -start_incremental
+set split 0
+foreach pin $clock_splits {
+  set driver [$block findInst [string range $pin 0 end-2]]
+  set loads {}
+  foreach load [[[$driver findITerm X] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [$load getAvgXY] found x y
+    lappend loads [list $x $load]
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      set load [lindex $item 1]
+      lassign [$load getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    set location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]]
+    insert_buffer -load_pins $pins -buffer_cell $::env(TREE_BUFFER) -location $location \
+      -buffer_name clkbuf_split_$split -net_name clknet_split_$split
+    incr split
+  }
+}
+puts "eco $mode: $split tree buffers added below [llength $clock_splits] clock buffers"
 if {$mode eq "func"} {
   for {set round 0} {$round < 3 && [llength [set pins [electrical_misses]]]} {incr round} {
     set iterms {}
