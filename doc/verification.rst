@@ -127,8 +127,26 @@ Surviving mutants
 -----------------
 
 The sign-off's mutant check (``signoff run signoff/sittang_demap.toml --only
-mutants``) leaves two mutants alive in every run of the bench, and a third in
-some runs. None of them changes a port under any input sequence.
+mutants``) left two mutants alive in every run of the release 1.0 RTL, and a
+third in some runs. None of them changes a port under any input sequence.
+
+The clock gates of release 1.1 add two survivors, and the bench and its cases
+could not answer them, because both are locked for this release so that the
+changed design is judged by the same bench. On the release 1.1 RTL the check
+passes with 28 of 30 caught in the ``all`` draw and 18 of 20 in ``control``.
+
+* ``u_candidates.read0_set`` stuck at 0 (``rtl/demap_candidates.sv``, mutant
+  19 of the ``all`` draw) clears the read-side bit of ``set_busy`` for set 1
+  in the cycle after a read of set 1 issues. A table word for set 1 accepted
+  in that cycle is written one cycle later, after the banks have sampled the
+  read address, so the read still returns the old points. We have not proved
+  this, and the tool left it undecided.
+* ``u_transform.u_line_search.accumulating`` stuck at 1
+  (``rtl/demap_line_search.sv``, mutant 96 of the ``control`` draw) was proved
+  to change no output on the release 1.0 RTL. The proof now ends undecided,
+  most likely because the registers it steers sit behind the line search's
+  clock gate, so it counts as a survivor. ``accumulating`` itself stays on the
+  free clock, and the gate changes nothing on its data side.
 
 Bit 1 of a partial sum in the weight square (``rtl/demap_line_search.sv``,
 function ``square``, survivor 20 of the ``all`` draw) stuck at 0 changes

@@ -51,11 +51,11 @@ proc misses {mode} {
 proc clock_fanout_misses {} {
   sta::redirect_string_begin
   report_check_types -max_fanout -violators
-  set pins {}
+  set buffers {}
   foreach line [split [sta::redirect_string_end] \n] {
-    if {[regexp {^((?:clkbuf|delaybuf)_\S+)/X\s.*\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    if {[regexp {^((?:clkbuf|delaybuf)_\S+)/X\s.*\(VIOLATED\)} $line -> buffer]} { lappend buffers $buffer }
   }
-  return $pins
+  return $buffers
 }
 
 set clock_splits {}
@@ -91,8 +91,9 @@ foreach net [$block getNets] {
 # of their own function per round. Only hold repair adds cells, short ones beside their loads.
 global_route -start_incremental
 set split 0
-foreach pin $clock_splits {
-  set driver [$block findInst [string range $pin 0 end-2]]
+foreach buffer $clock_splits {
+  set driver [$block findInst $buffer]
+  if {$driver eq "NULL"} { error "eco: no clock buffer $buffer" }
   set loads {}
   foreach load [[[$driver findITerm X] getNet] getITerms] {
     if {![$load isInputSignal]} continue
