@@ -58,12 +58,29 @@ proc clock_fanout_misses {} {
   return $buffers
 }
 
+# CLOCK SLEW
+# Sign-off holds every register clock pin to 150 ps of slew at the typical corner, which the flow
+# does not load. At the slow corner the same pins read about 1.8 times as much, so a pin over
+# ECO_CLOCK_SLEW there gets a stronger driver. Route-8 left one register on a branch net with
+# 0.31 pF of wire, at 282 ps slow and 159 ps typical.
+proc clock_slew_misses {} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} { lappend pins $pin }
+  }
+  return $pins
+}
+
 set clock_splits {}
-if {$mode eq "func"} { set clock_splits [clock_fanout_misses] }
-puts "eco $mode: [llength $clock_splits] clock buffers over the fanout limit"
+set slow_clock_pins {}
+if {$mode eq "func"} {
+  set clock_splits [clock_fanout_misses]
+  set slow_clock_pins [clock_slew_misses]
+}
+puts "eco $mode: [llength $clock_splits] clock buffers over the fanout limit, [llength $slow_clock_pins] register clock pins over $::env(ECO_CLOCK_SLEW) ns of slew"
 
 # An unchanged database keeps its parasitics, which go on to the next pass.
-if {![misses $mode] && [llength $clock_splits] == 0} {
+if {![misses $mode] && [llength $clock_splits] == 0 && [llength $slow_clock_pins] == 0} {
   puts "eco $mode: nothing to repair, the database passes unchanged"
   write_db $::env(STAGE_OUTPUT)
   foreach corner [concat nominal [dict keys $::env(ROUTE_CAPACITANCE_SCALE)]] {
@@ -122,6 +139,14 @@ foreach buffer $clock_splits {
   }
 }
 puts "eco $mode: $split tree buffers added below [llength $clock_splits] clock buffers"
+set iterms {}
+foreach pin $slow_clock_pins {
+  set name [string map {\\ {}} [get_full_name [$pin instance]]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no register $name" }
+  lappend iterms [$inst findITerm [get_property $pin lib_pin_name]]
+}
+if {[llength $iterms]} { upsize_drivers $iterms }
 if {$mode eq "func"} {
   for {set round 0} {$round < 3 && [llength [set pins [electrical_misses]]]} {incr round} {
     set iterms {}
