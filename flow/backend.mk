@@ -35,7 +35,6 @@ export ROUTE_ITERATIONS = 40
 # The stage repairs only what the extracted routed block misses, with these margins.
 export ECO_SETUP_MARGIN = 0.03
 export ECO_HOLD_MARGIN = 0.03
-export ECO_CLOCK_SLEW = 0.24
 
 # FINISH
 export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

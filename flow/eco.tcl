@@ -61,12 +61,14 @@ proc clock_fanout_misses {} {
 # CLOCK SLEW
 # Sign-off holds every register clock pin to 150 ps of slew at the typical corner, which the flow
 # does not load. At the slow corner the same pins read about 1.8 times as much, so a pin over
-# ECO_CLOCK_SLEW there gets a stronger driver. Route-8 left one register on a branch net with
-# 0.31 pF of wire, at 282 ps slow and 159 ps typical.
-proc clock_slew_misses {} {
+# 0.24 ns there gets a stronger driver. Route-8 left one register on a branch net with 0.31 pF of
+# wire, at 282 ps slow and 159 ps typical.
+set clock_slew_limit 0.24
+
+proc clock_slew_misses {limit} {
   set pins {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} { lappend pins $pin }
+    if {[get_property $pin slew_max] > $limit} { lappend pins $pin }
   }
   return $pins
 }
@@ -75,9 +77,9 @@ set clock_splits {}
 set slow_clock_pins {}
 if {$mode eq "func"} {
   set clock_splits [clock_fanout_misses]
-  set slow_clock_pins [clock_slew_misses]
+  set slow_clock_pins [clock_slew_misses $clock_slew_limit]
 }
-puts "eco $mode: [llength $clock_splits] clock buffers over the fanout limit, [llength $slow_clock_pins] register clock pins over $::env(ECO_CLOCK_SLEW) ns of slew"
+puts "eco $mode: [llength $clock_splits] clock buffers over the fanout limit, [llength $slow_clock_pins] register clock pins over $clock_slew_limit ns of slew"
 
 # An unchanged database keeps its parasitics, which go on to the next pass.
 if {![misses $mode] && [llength $clock_splits] == 0 && [llength $slow_clock_pins] == 0} {
