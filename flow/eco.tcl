@@ -81,8 +81,91 @@ if {$mode eq "func"} {
 }
 puts "eco $mode: [llength $clock_splits] clock buffers over the fanout limit, [llength $slow_clock_pins] register clock pins over $clock_slew_limit ns of slew"
 
+# CLOCK LATENCY
+# The specification allows 2.7 ns of insertion delay at the slow corner and 0.5 ns of spread
+# among the registers on port paths. The tree stage estimates its wires, and on route-8 the
+# extracted tree put the gated transform registers at 2.876 ns and three scan-chain ends at the
+# cell buffer 0.658 ns after the earliest port register. The latest register over its bound has
+# the slowest sg13g2_buf_8 of its clock path sized up, one at a time. Sizing keeps every wire,
+# so the extracted parasitics stay valid for the next round.
+proc clock_path_buffers {pin} {
+  set buffers {}
+  set net [get_nets -of_objects $pin]
+  while {$net ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_slgcp_* $master]} {
+      set net [get_nets -of_objects [get_pins [get_full_name $cell]/CLK]]
+      continue
+    }
+    if {![string match sg13g2_buf_* $master]} break
+    set input [get_pins [get_full_name $cell]/A]
+    set delay [expr {[get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise]}]
+    if {$master eq $::env(TREE_BUFFER)} { lappend buffers [list $delay [get_full_name $cell]] }
+    set net [get_nets -of_objects $input]
+  }
+  return $buffers
+}
+
+set latency_limit 2.55
+set spread_limit 0.42
+
+proc latency_worst {clock_pins port_pins port_cells latency_limit spread_limit} {
+  set earliest_port [tcl::mathfunc::min {*}[lmap pin $port_pins {get_property $pin arrival_max_rise}]]
+  set worst ""
+  set excess 0
+  foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set bound $latency_limit
+    if {[dict exists $port_cells [get_full_name [$pin instance]]]} { set bound [expr {min($bound, $earliest_port + $spread_limit)}] }
+    if {$arrival - $bound > $excess} {
+      set excess [expr {$arrival - $bound}]
+      set worst $pin
+    }
+  }
+  return [list $worst $excess]
+}
+set clock_pins {}
+set port_pins {}
+set port_cells [dict create]
+set latency_miss ""
+if {$mode eq "func"} {
+  set register_cells [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} continue
+    lappend clock_pins $pin
+    dict set register_cells [get_full_name [$pin instance]] 1
+  }
+  set clock_ports [lmap source [get_property [all_clocks] sources] {get_full_name $source}]
+  set inputs {}
+  foreach port [get_ports -filter "direction==input"] {
+    if {[get_full_name $port] ni $clock_ports} { lappend inputs $port }
+  }
+  set port_cells [dict create]
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {![[$path_end pin] is_top_level_port]} { dict set port_cells [get_full_name [[$path_end pin] instance]] 1 }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {[$pin is_top_level_port]} continue
+      if {[dict exists $register_cells [get_full_name [$pin instance]]]} {
+        dict set port_cells [get_full_name [$pin instance]] 1
+        break
+      }
+    }
+  }
+  set port_pins {}
+  foreach pin $clock_pins {
+    if {[dict exists $port_cells [get_full_name [$pin instance]]]} { lappend port_pins $pin }
+  }
+  lassign [latency_worst $clock_pins $port_pins $port_cells $latency_limit $spread_limit] latency_miss excess
+}
+puts "eco $mode: [llength $port_pins] port registers, [expr {$latency_miss eq "" ? "clock latency and port spread within bounds" : "clock latency or port spread over its bound"}]"
+
 # An unchanged database keeps its parasitics, which go on to the next pass.
-if {![misses $mode] && [llength $clock_splits] == 0 && [llength $slow_clock_pins] == 0} {
+if {![misses $mode] && [llength $clock_splits] == 0 && [llength $slow_clock_pins] == 0 && $latency_miss eq ""} {
   puts "eco $mode: nothing to repair, the database passes unchanged"
   write_db $::env(STAGE_OUTPUT)
   foreach corner [concat nominal [dict keys $::env(ROUTE_CAPACITANCE_SCALE)]] {
@@ -149,6 +232,21 @@ foreach pin $slow_clock_pins {
   lappend iterms [$inst findITerm [get_property $pin lib_pin_name]]
 }
 if {[llength $iterms]} { upsize_drivers $iterms }
+set resized_clock {}
+for {set round 0} {$latency_miss ne "" && $round < 60} {incr round} {
+  lassign [latency_worst $clock_pins $port_pins $port_cells $latency_limit $spread_limit] worst excess
+  if {$worst eq ""} break
+  set candidates [lsort -real -index 0 -decreasing [clock_path_buffers $worst]]
+  if {![llength $candidates]} {
+    puts [format "eco $mode: no buffer left to size on the clock path of %s, %.3f ns over" [get_full_name $worst] $excess]
+    break
+  }
+  set name [lindex $candidates 0 1]
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $::env(TREE_ROOT_BUFFER)]
+  lappend resized_clock $name
+}
+puts "eco $mode: [llength $resized_clock] clock buffers sized up for latency and port spread "
+
 if {$mode eq "func"} {
   for {set round 0} {$round < 3 && [llength [set pins [electrical_misses]]]} {incr round} {
     set iterms {}
