@@ -458,10 +458,11 @@ the launching register's output, so the clock-to-output arc is not among them.
 Results
 -------
 
-These figures come from run route-7 (8 threads, commit 9d68451), which passed sign-off. Slack is
-in ns. Setup is the worst slack at the slow corner, and hold is given for both corners. The stage
-figures use the parasitics named in the first column. Sign-off's figures for every mode and
-corner, the worst paths and the comparison with route-5 are in ``runs/route7_signoff.rst``.
+These figures come from run route-8 (8 threads, commit 6406023), the build of release 1.1.
+Slack is in ns. Setup is the worst slack at the slow corner, and hold is given for both corners.
+The stage figures use the parasitics named in the first column. Sign-off's figures for every
+mode and corner, the worst paths and the comparison with release 1.0 are in ``runs/route8.rst``,
+and route-7's stage figures in ``runs/route7_signoff.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -473,56 +474,69 @@ corner, the worst paths and the comparison with route-5 are in ``runs/route7_sig
      - Hold slow
      - Hold fast
    * - ``3_place``, placement estimate, flow constraints
-     - 146 s
-     - +0.073
+     - 128 s
+     - +0.117
      - 0
-     - +0.083
-     - +0.049
+     - +0.087
+     - +0.053
    * - ``4_cts``, placement estimate, flow constraints
-     - 152 s
-     - +0.051
+     - 132 s
+     - +0.072
      - 0
-     - +0.216
-     - +0.050
+     - +0.060
+     - +0.049
    * - ``5_route`` at global route, before repair
      -
-     - -3.842
-     - -244.6
-     - +0.083
-     - -0.060
+     - -7.242
+     - -298.8
+     - -0.110
+     - -0.039
    * - ``5_route`` at global route, after repair and SRAM driver sizing
      -
-     - -0.018
-     - -0.018
-     - +0.166
-     - +0.050
-   * - ``5_route`` routed, extracted (nominal), flow constraints
-     - 3,816 s
-     - -0.028
-     - -0.028
-     - +0.158
-     - -0.054
-   * - ``5_eco``, extracted per corner, functional mode, before repair
-     - 29 s
-     - -0.109
-     - -0.402
-     - +0.146
-     - -0.037
-   * - ``5_eco`` after repair and reroute
-     - 648 s
-     - +0.047
+     - +0.026
      - 0
-     - +0.146
-     - +0.031
+     - +0.141
+     - +0.048
+   * - ``5_route`` routed, extracted (nominal), flow constraints
+     - 3,336 s
+     - +0.284
+     - 0
+     - +0.044
+     - -0.049
+   * - ``5_eco``, functional pass, extracted per corner, before repair
+     -
+     - -0.136
+     - -0.881
+     - +0.038
+     - -0.024
+   * - ``5_eco``, functional pass, after repair and reroute
+     - 723 s
+     - -0.015
+     - -0.019
+     - +0.093
+     - +0.032
+   * - ``5_eco``, capture pass (nothing to repair)
+     - 50 s
+     - +14.825
+     - 0
+     - +0.093
+     - +0.032
+   * - ``5_eco``, shift pass (nothing to repair)
+     - 49 s
+     - +20.045
+     - 0
+     - +0.093
+     - +0.032
    * - sign-off, functional mode, extracted per corner
      -
-     - +0.069
+     - @SO_SETUP@
      - 0
-     - +0.146
-     - +0.031
+     - @SO_HOLD_SLOW@
+     - @SO_HOLD_FAST@
 
-Global routing ended with no overflow. Repair on the global routes added 139 buffers for slew
-and capacitance, 29 for setup and 46 for hold, and resized 103 cells. The SRAM input sizing
-found 88 inputs above 0.42 ns in its first round and 1 in its last. Detailed routing went from
-11,797 violations to none, and two antenna rounds added 119 diodes. The ECO stage resized 3
-cells, swapped one pin pair, added 15 hold buffers and rerouted 78 nets with the 68 trunk nets.
+Global routing ended with no overflow. Repair on the global routes added 108 buffers for slew
+and capacitance, 55 for setup and 113 for hold, and resized 111 cells. Detailed routing went
+from 11,947 violations to none, and antenna repair added 53 diodes on the global routes and 41
+more after detailed routing. The ECO's functional pass added 8 tree buffers below 4 clock
+buffers over the fanout limit, sized one clock driver up for slew, and rerouted 296 nets with the
+64 trunk nets; the test-mode passes repaired nothing.

@@ -1,12 +1,124 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 times scan capture and recovers power, on release 1.0's outline, pins, clock,
+throughput and testbench. The function at the ports is that of release 1.0, cycle for cycle.
+
+What changed
+~~~~~~~~~~~~
+
+* Scan capture is a third sign-off mode (``constraints/sittang_demap_capture.sdc``: 40 ns,
+  ``test_mode`` at 1, ``scan_en`` and ``rst_n`` timed from their pins with 16 ns outside). It
+  times the reset bypass, the SRAM read bypasses and the change of ``scan_en`` between shift and
+  capture, which no mode of release 1.0 timed. On release 1.0's database it passes unchanged
+  (``runs/capture_release_1_0.rst``). The ECO stage runs one pass per mode.
+* 51 clock gates in place of 31, a clock tree of ``sg13g2_buf_8`` in place of
+  ``sg13g2_buf_16``, and the candidate contexts loaded once per job. Power on the sign-off
+  workload went from 69.1 to 43.925 mW, and on the rotated 256-QAM run from 65.778 to 45.304 mW.
+* The output FIFO's entries follow the write pointer, so ``m_axis_tready`` reaches no clock-gate
+  enable, and the mode decode is registered at commit.
+* New views: ``sittang_demap_capture.sdc``. The LEF and the three Liberty models are rebuilt.
+
+Commit
+~~~~~~
+
+The release commit is the commit that this paragraph first appears in, with the design,
+constraints and flow of commit ab3d0b1 and the views and recorded figures of run route-8. The
+release run's record comes in the commit after it, which changes no built file.
+
+Verdict
+~~~~~~~
+
+Run route-8 gave **SIGNOFF PASS** at commit 6406023. The ECO of commit ab3d0b1, which sizes up
+clock buffers for the insertion delay and the port-register spread, then passed the timing,
+power, clock and Liberty checks on the same route. The verdict of the release run is given in
+``runs/release_1_1.rst``.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 1.1 (run route-8, commit ab3d0b1) against release 1.0 (run route-7 and its release run)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack, func, slow / typ / fast
+     - >= 0 ns at 7.14 ns
+     - +0.069 / +1.527 / +2.370 ns
+     - +0.158 / +1.557 / +2.372 ns
+   * - Setup slack, shift, slow
+     - >= 0 ns at 40 ns
+     - +20.129 ns
+     - +20.218 ns
+   * - Setup slack, capture, slow
+     - >= 0 ns at 40 ns
+     - +11.618 ns (not judged in release 1.0's sign-off)
+     - +15.107 ns
+   * - Hold slack, every mode, slow / typ / fast
+     - >= 0 ns
+     - +0.146 / +0.081 / +0.031 ns
+     - +0.148 / +0.072 / +0.025 ns
+   * - Clock insertion at slow, port-register spread
+     - <= 2.7 ns, <= 0.5 ns
+     - 2.230 ns, 0.268 ns
+     - 2.449 ns, 0.328 ns
+   * - Power, sign-off workload, typical corner
+     - <= 58.7 mW
+     - 69.1 mW
+     - 43.925 mW
+   * - Power, rotated 256-QAM run, typical corner
+     - <= 55.91 mW
+     - 65.778 mW
+     - 45.304 mW
+   * - Liberty models against extracted timing, slow / typ / fast
+     - 3% or 50 ps
+     - 3 / 3 / 3 ps
+     - 3 / 2 / 2 ps
+   * - Cells in the scan netlist (LANES = 4), flops, flops behind gates
+     - about 31,000 estimated
+     - 40,885, 5,776, 1,889
+     - 40,624, 5,783, 3,520
+   * - Placed utilization over the L core
+     - 53% at RTL freeze
+     - 56.6%
+     - 56.4%
+
+Known limits
+~~~~~~~~~~~~
+
+* The block has 40,624 cells against the estimate of about 31,000, at the lowest LANES
+  setting.
+* The worst hold path (+0.025 ns at the fast corner) is a register link at the ECO's margin.
+* The flow holds the clock-pin slew limit of the typical corner by a limit at the slow corner,
+  and the insertion delay and port-register spread by sizing in the ECO, since the tree stage
+  estimates its wires 0.5 ns short on the gated branches.
+* No chip-level run has placed four instances.
+* Four mutants survive the locked bench, two of them new with the clock gates
+  (``doc/verification.rst``).
+* The kit's density rules were not run.
+
+Building release 1.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 stays buildable from its own commit: clone the repository, check out 0185b8d, and run
+``make signoff`` in that checkout with an empty build folder. Its flow, constraints, views,
+limits and sign-off configuration are those of that commit, with the functional and shift modes
+only, so it picks up neither the capture mode nor the power goals of release 1.1.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands Sittang-DEMAP to chip integration as one arrayable hard macro,
 ``sittang_demap``, for the IHP SG13G2 kit at 140 MHz. It is the RTL with the weighted line
 search of rotated 256-QAM, as signed off in run route-7.
 
 Commit
-------
+~~~~~~
 
 The release commit is 0185b8d, the commit that this note first appears in; the records of the
 release run came in the commit after it, which changes no built file. Its design, constraints,
@@ -16,7 +128,7 @@ build folder went through ``make signoff``, and ``signoff run signoff/sittang_de
 --release`` then ran on that build. The record is ``runs/release_1_0.rst``.
 
 Verdict
--------
+~~~~~~~
 
 ``make signoff`` on the fresh clone of 0185b8d gives **SIGNOFF PASS** (31 passed; frozen and
 levels not applicable, and the lock too, since the clone stood where no lock is found) in 7,344 s, and every own check passes on the same build:
@@ -68,7 +180,7 @@ alike.
      - 40,885 (5,776 flops, 679,681 um2)
 
 Views
------
+~~~~~
 
 ``make views`` writes every view from the signed-off database into ``build/flow/views``;
 ``doc/integration.rst`` lists what each leaves out.
@@ -84,7 +196,7 @@ Views
 * ``pin_order.cfg``: pin order.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The block has 40,885 cells against the estimate of about 31,000, at the lowest LANES
   setting. The specification's Size section gives the count by unit and takes it as the planned

@@ -784,7 +784,10 @@ Size
 The plan estimated about 31,000 standard cells, with about 4,000 scan flops.
 At LANES = 4, the lowest setting, the scan netlist of the final RTL holds
 40,885 cells with 679,681 um2 of cell area, 5,776 of them flops, beside six
-SRAM macros of 343,656 um2. This measured count is the planned size. Before
+SRAM macros of 343,656 um2. This measured count is the planned size. The RTL
+of release 1.1, with its clock gates and registered mode flags, gives 40,624
+cells, 678,700 um2 and 5,783 flops (run route-8), and the split by unit below
+is still that of release 1.0. Before
 the weighted line search it was 35,731 cells and 5,342 flops (runs place-2 to
 route-5), which was already 15% above the estimate, and the line search added
 5,154 cells and 434 flops. No logic was added to reach a figure, and no

@@ -189,7 +189,7 @@ Results at placement
 
 Placement uses ideal clocks and estimated parasitics, so these figures come before the clock
 tree. ``make place-report`` prints them from ``build/flow/3_place.odb``, one session for each
-mode with both corners loaded.
+mode with both corners loaded. They are from run route-8, the build of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -200,22 +200,27 @@ mode with both corners loaded.
      - Hold worst slack
    * - func
      - slow
-     - 0.123 ns
-     - 0.102 ns
+     - 0.117 ns
+     - 0.087 ns
    * - func
      - fast
-     - 2.275 ns
-     - 0.043 ns
+     - 2.278 ns
+     - 0.053 ns
    * - shift
      - slow
-     - 20.189 ns
-     - 0.102 ns
+     - 20.199 ns
+     - 0.087 ns
    * - shift
      - fast
-     - 22.335 ns
-     - 0.043 ns
+     - 22.338 ns
+     - 0.053 ns
+   * - capture
+     - slow
+     - 14.656 ns
+     - 0.087 ns
+   * - capture
+     - fast
+     - 20.066 ns
+     - 0.053 ns
 
-TNS is zero for setup and hold in every row. The worst functional path runs from the weight
-register of lane 3 to the scaled product of lane 1. Synthesis merged the lanes' equal weight
-registers into one, so the weight crosses the band through a chain of buffers, which the clock
-tree will have to respect.
+TNS is zero for setup and hold in every row.

@@ -133,7 +133,9 @@ third in some runs. None of them changes a port under any input sequence.
 The clock gates of release 1.1 add two survivors, and the bench and its cases
 could not answer them, because both are locked for this release so that the
 changed design is judged by the same bench. On the release 1.1 RTL the check
-passes with 28 of 30 caught in the ``all`` draw and 18 of 20 in ``control``.
+passes with 28 of 30 caught in the ``all`` draw and 18 of 20 in ``control``
+(run route-8). The two survivors of release 1.0 below are now number 21 of the
+``all`` draw and 110 of ``control``.
 
 * ``u_candidates.read0_set`` stuck at 0 (``rtl/demap_candidates.sv``, mutant
   19 of the ``all`` draw) clears the read-side bit of ``set_busy`` for set 1

@@ -129,3 +129,43 @@ figures use ideal clocks and estimated wires. Area is the placed standard-cell a
      - 0 (router), 0 (deck), 0 (extra rules)
      - 797,338
      - ``release_1_0.rst``
+   * - capture-1.0
+     - 0185b8d, with the capture SDC of fb09a66
+     - timing and crossings of release 1.0's database in three modes, pass
+     - +0.069
+     - 0
+     - +0.031
+     - not run
+     - not run
+     - 797,338
+     - ``capture_release_1_0.rst``
+   * - route-8, first tree
+     - 4a2b63c
+     - global route, stopped during repair; tree stage 2.025 to 2.647 ns of insertion
+     - -8.389 before repair
+     - -235.0
+     - -0.161
+     - not measured
+     - not run
+     - not measured
+     - ``route8.rst``
+   * - route-8a
+     - c6c2cd9
+     - sign-off, FAIL: one clock-pin slew (159.4 ps), a fault patch that no longer applied
+     - +0.209
+     - 0
+     - +0.031
+     - 0
+     - 0 (router), 0 (deck)
+     - 765,771
+     - ``route8.rst``
+   * - route-8b
+     - 6406023
+     - sign-off PASS; own clock check FAIL (insertion 2.876 ns, port spread 0.658 ns)
+     - +0.185
+     - 0
+     - +0.032
+     - 0
+     - 0 (router), 0 (deck)
+     - 765,793
+     - ``route8.rst``
