@@ -6,9 +6,10 @@ one supply pair. The chip places four instances in one column, one per RF channe
 time deinterleavers to the west and the LDPC decoders to the east. These notes give what the
 chip must do so that the instances work as the specification says.
 
-Figures marked route-7 come from the signed-off database of the current RTL, run route-7
-(commit 9d68451), and its views as ``make views`` writes them. Figures marked route-5 belong to
-the RTL before the weighted line search and are kept for comparison.
+Figures marked route-8 come from the signed-off database of release 1.1, run route-8 and the
+release run of commit 899313d, and its views as ``make views`` writes them. Figures marked
+route-7 belong to release 1.0 and are kept for comparison, and the pin table keeps the places
+of route-5 and route-7, which release 1.1 did not move.
 
 Placement and abutment
 ----------------------
@@ -92,24 +93,24 @@ timing with the models is exact once the tree is built.
 
    * - Figure
      - Limit
-     - Route-5
      - Route-7
+     - Route-8
    * - Insertion delay, latest register or SRAM, slow corner
      - 2.7 ns
-     - 2.414 ns (``make check-clock``)
      - 2.230 ns (``make check-clock``)
+     - 2.449 ns (``make check-clock``)
    * - Register latency, slow corner
      -
-     - 1.839 to 2.414 ns, mean 2.021 ns
      - 1.545 to 2.230 ns, mean 1.750 ns
+     - 1.892 to 2.449 ns, mean 2.123 ns
    * - Mean latency as sign-off measures it, slow, typical, fast
      -
-     - 1.924, 1.243, 0.868 ns
      - 1.666, 1.085, 0.758 ns
+     - 2.022, 1.269, 0.850 ns
    * - Spread of the registers at ports, slow corner
      - 0.5 ns
-     - 0.418 ns
      - 0.268 ns
+     - 0.328 ns
 
 The status and scan chains cross from one instance to the next with no wire between them. Each
 end of the crossing may take 3.34 ns inside its block (the period less 3.6 ns outside and the
@@ -202,20 +203,20 @@ the figure below.
 
    * - Figure, typical corner, sustained workload
      - Share
-     - Route-5
      - Route-7
+     - Route-8
    * - Static drop, ``VSS``
      - 1%
-     - 0.156% (1.87 mV)
      - 0.16% (1.90 mV)
+     - 0.092% (1.11 mV)
    * - Static drop, ``VDD``
      - 1%
-     - 0.139% (1.67 mV)
      - 0.13% (1.56 mV)
+     - 0.091% (1.09 mV)
    * - Power of one instance
      -
-     - 63.9 mW
      - 69.1 mW
+     - 43.9 mW (45.3 mW on rotated 256-QAM)
 
 Views
 -----
@@ -295,21 +296,17 @@ are held to the same rule.
    :header-rows: 1
 
    * - Corner
-     - Worst difference, route-5
-     - Where (limit)
-     - Route-7, where (limit)
+     - Route-7, worst difference, where (limit)
+     - Route-8, worst difference, where (limit)
    * - slow
-     - 3 ps
-     - ``scan_out[4]`` setup (99 ps)
      - 3 ps, ``scan_out[5]`` setup (110 ps)
+     - 3 ps, ``status_out[6]`` setup (125 ps)
    * - typical
-     - 2 ps
-     - ``scan_out[4]`` setup (62 ps)
      - 3 ps, ``status_out[7]`` setup (67 ps)
+     - 2 ps, ``status_out[6]`` setup (76 ps)
    * - fast
-     - 2 ps
-     - ``scan_out[4]`` setup (50 ps)
      - 3 ps, ``scan_out[4]`` setup (50 ps)
+     - 2 ps, ``status_out[12]`` setup (51 ps)
 
 ``make check-pins`` holds the abstract to the pin order and to the GDS. It checks that every
 pin of the order is in the abstract on its edge, in order, and that nothing else is. It checks
@@ -331,10 +328,10 @@ obstruction or shape of the GDS top cell lies in the notch. It does not cover:
 Known limits
 ------------
 
-* The views in ``views/`` are those of run route-7, which the release 1.0 run of commit 0185b8d
-  rebuilt with the same layout (``runs/release_1_0.rst``).
-* A stricter copy of the kit's antenna deck marks one net into point-table bank 1's SRAM
-  (``A_DIN[55]``) at a cumulative ratio of 208.2 against 200; the kit's deck passes it.
+* The views in ``views/`` are those of run route-8, which the release 1.1 run of commit 899313d
+  rebuilt with the same layout (``runs/release_1_1.rst``).
+* A stricter copy of the kit's antenna deck marks one net beside the pins of cell buffer 1's
+  SRAM at a cumulative ratio of 209.9 against 200; the kit's deck passes it.
 * No chip-level run has placed four instances, so abutment, the notch and the supply hook-up are
   checked on one instance only.
 * The abstract's ``SIZE`` is the bounding box, and tools that ignore the overlap layer see the

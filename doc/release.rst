@@ -32,10 +32,14 @@ release run's record comes in the commit after it, which changes no built file.
 Verdict
 ~~~~~~~
 
-Run route-8 gave **SIGNOFF PASS** at commit 6406023. The ECO of commit ab3d0b1, which sizes up
-clock buffers for the insertion delay and the port-register spread, then passed the timing,
-power, clock and Liberty checks on the same route. The verdict of the release run is given in
-``runs/release_1_1.rst``.
+A fresh build of the release commit 899313d from an empty build folder gives **SIGNOFF PASS**
+through ``make signoff``: 31 passed (lock, frozen and levels not applicable, since the build
+stood where no lock is found), the record matched 16 of 16, and every own check passes on the
+same build: scan shift, four-state reset, extracted nets, floorplan, clock, pins and Liberty
+models. The rotated 256-QAM run meets its goal. ``signoff run --release`` on that build,
+from a checkout beside the lock, gives **SIGNOFF PASS**: 32 passed (frozen and levels not applicable), the lock compared (3 of 3), all nine planted faults of the own checks caught, 16 of 16 record figures matched, in 1,670 s. The kit's extra DRC rules pass on the same layout
+(3 of 3, 3,359 s). ``signoff/pending`` is empty. The record is ``runs/release_1_1.rst``, and it
+says how the clone was advanced to the release commit while it built.
 
 Figures
 ~~~~~~~

@@ -169,3 +169,23 @@ figures use ideal clocks and estimated wires. Area is the placed standard-cell a
      - 0 (router), 0 (deck)
      - 765,793
      - ``route8.rst``
+   * - route-8c
+     - ab3d0b1
+     - the checks of the record, rotated power, own clock and Liberty checks, pass
+     - +0.158
+     - 0
+     - +0.025
+     - 0
+     - not run
+     - 765,258
+     - ``route8.rst``
+   * - release-1.1
+     - 899313d
+     - sign-off from a fresh clone, SIGNOFF PASS; ``--release`` PASS (32 passed, faults 9 of 9, record 16 of 16)
+     - +0.158
+     - 0
+     - +0.025
+     - 0
+     - 0 (router), 0 (deck), 0 (extra rules)
+     - 765,258
+     - ``release_1_1.rst``

@@ -8,10 +8,15 @@ constellation point set (QPSK to 256-QAM, rotated or not, a 1024-point 2D NUC an
 six-bit max-log LLRs per cell on an AXI4-Stream output. Four instances stand in one column of
 the chip and chain their status by abutment.
 
-This is **release 1.1** of the block, from release commit the commit that first carries this paragraph. It times scan capture,
+This is **release 1.1** of the block, from release commit 899313d. It times scan capture,
 which no mode of release 1.0 timed, and draws 43.9 mW on the sign-off workload and 45.3 mW on the
-rotated 256-QAM run at the typical corner, 36% and 31% below release 1.0's 69.1 and
-65.778 mW, on the same outline, pins, clock, throughput and testbench. Run route-8 signed off at commit 6406023 (SIGNOFF PASS), and the clock-latency ECO that followed it (commit ab3d0b1) passes the timing, power, clock and Liberty checks on the same route (`runs/route8.rst`). The release run, a fresh build of this commit through `make signoff` and then `signoff run --release`, is recorded with the commit that follows this one.
+rotated 256-QAM run at the typical corner, 36% and 31% below release 1.0's 69.1 and 65.778 mW, on
+the same outline, pins, clock, throughput and testbench. A fresh build of the release commit
+from an empty build folder gives **SIGNOFF PASS** from the `signoff` command through `make
+signoff` (31 passed; flow 6,784 s, sign-off and own checks 2,295 s), every own check passes on
+that build, and `signoff run --release` on it passes too (32 passed, lock compared, all nine planted faults caught, record 16 of 16, 1,670 s). `runs/release_1_1.rst` says how the
+clone was advanced to the release commit while it built, and what each run gave. Nothing is open
+in `signoff/pending`. The release note is `doc/release.rst`.
 
 What changed against release 1.0 (commit 0185b8d):
 
@@ -41,8 +46,9 @@ at the south-east corner kept free for the L1-signalling decoder.
 
 Figures of the routed block come from run route-8 (commit ab3d0b1, record in
 `runs/route8.rst`), judged by `signoff run --record` at every mode and corner with extracted
-parasitics; the bench figures come from the same run. Figures that the ECO of ab3d0b1 does not move (IR drop, DRC and LVS) come from the full sign-off of route-8 at commit 6406023. Release 1.0's figures are in
-`doc/release.rst`.
+parasitics; the bench figures come from the same run. The release run of commit 899313d
+(`runs/release_1_1.rst`) rebuilt the same layout, ran every check and matched every recorded
+figure. Release 1.0's figures are in `doc/release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,9 +58,9 @@ parasitics; the bench figures come from the same run. Figures that the ECO of ab
 | Clock insertion delay, slow corner | <= 2.7 ns | 2.449 ns (registers 1.892 to 2.449 ns, SRAM clock pins included) | route-8, `make check-clock` |
 | Spread of the port registers | <= 0.5 ns | 0.328 ns (168 registers) | route-8, `make check-clock` |
 | Utilization over the L-shaped core | 53%, fixing the outline at RTL freeze | 53% at freeze (die 1,868.64 x 1,168.02 um); 56.4% placed | route-4, route-8, `make check-floorplan` |
-| Static IR drop per rail | <= 3% | 0.09% (1.1 mV) on the worse rail | route-8 sign-off |
+| Static IR drop per rail | <= 3% | 0.09% (1.1 mV) on the worse rail | release run |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | route-8 sign-off |
-| DRC (main deck), LVS | clean | 0 faults, clean | route-8 sign-off |
+| DRC (main deck), LVS | clean | 0 faults, clean | release run |
 | Power on the sign-off workload, typical corner | at most 58.7 mW (15% below release 1.0's 69.1 mW) | **43.9 mW** | route-8 sign-off |
 | Power on the rotated 256-QAM run, typical corner | at most 55.91 mW (15% below release 1.0's 65.778 mW) | **45.3 mW** | route-8, `signoff/sittang_demap_rotated.toml` |
 | Liberty models against extracted timing | within 3% or 50 ps | worst 3 ps (slow), 2 ps (typical and fast) | route-8, `make check-liberty` |
@@ -74,7 +80,7 @@ RTL of release 1.0.
 
 LANES is 4, the lowest setting, because the cell count already exceeds the estimate there. The
 DRC figure is for the kit's main deck. Its extra rules were left out of the sign-off run, as the
-configuration sets for a design of this size. They are run apart on the release GDS (`runs/release_1_1.rst`). The density rules were not run.
+configuration sets for a design of this size. They passed in a separate run on route-8's GDS, the same layout as the release build's (3 of 3, 3,359 s, `runs/release_1_1.rst`). The density rules were not run.
 
 ## Using it
 
@@ -121,5 +127,5 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
 - The power figure counts no glitches, and the flow loads no typical corner, so the clock-pin
   slew limit of 150 ps at the typical corner is held in the flow by a limit of 0.24 ns at the
   slow corner.
-- A stricter copy of the kit's antenna deck, given in the sign-off command's notes and not part of sign-off, marks one net into cell buffer 1's SRAM (x = 760.6 um, y = 123 um) at a cumulative ratio of 209.9 against 200 on route-8's GDS at 6406023; the kit's deck passes it, and those notes let up to 220 stand (`runs/route8.rst`). On release 1.0 it marked a net into point-table bank 1 at 208.2.
+- A stricter copy of the kit's antenna deck, given in the sign-off command's notes and not part of sign-off, marks one net into cell buffer 1's SRAM (x = 760.6 um, y = 123 um) at a cumulative ratio of 209.9 against 200 on the release layout; the kit's deck passes it, and those notes let up to 220 stand (`runs/release_1_1.rst`). On release 1.0 it marked a net into point-table bank 1 at 208.2.
 - The kit's density rules were not run; the chip adds metal fill.
