@@ -22,6 +22,9 @@ export SRAM_TAP_NS_PER_UM = 0.0005
 
 # ROUTING
 export DIODE_CELL = sg13g2_antennanp
+# The router's antenna check leaves out an SRAM's own metal behind its input pins, worth up to 16
+# of the ratio of 200, so repair aims 10% below the rule.
+export ROUTE_ANTENNA_MARGIN = 10
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ROUTE_LAYER_RC = Metal2 4.40e-4 1.18e-4 Metal3 4.42e-4 1.64e-4 Metal4 4.32e-4 1.25e-4 Metal5 4.40e-4 1.82e-4
 export ROUTE_CAPACITANCE_SCALE = slow 1.12 fast 0.88

@@ -204,7 +204,7 @@ write_db $::env(STAGE_OUTPUT)
 # REPORTS
 estimate_parasitics -placement
 set latencies {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
   if {[get_property [$pin instance] ref_name] in [list $::env(BANK_MACRO) $::env(BUFFER_MACRO)]} continue
   lappend latencies [get_property $pin arrival_max_rise]
 }

@@ -67,7 +67,7 @@ set clock_slew_limit 0.24
 
 proc clock_slew_misses {limit} {
   set pins {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
     if {[get_property $pin slew_max] > $limit} { lappend pins $pin }
   }
   return $pins
@@ -133,7 +133,7 @@ set port_cells [dict create]
 set latency_miss ""
 if {$mode eq "func"} {
   set register_cells [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
     if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} continue
     lappend clock_pins $pin
     dict set register_cells [get_full_name [$pin instance]] 1
@@ -299,8 +299,11 @@ global_route -end_incremental -congestion_report_file $reports/5_eco_${mode}_con
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/5_eco_${mode}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas $::env(DIODE_CELL) -iterations 1
+for {set round 0} {$round < 3} {incr round} {
+  set before [diode_count]
+  repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+  puts "antenna round $round: [expr {[diode_count] - $before}] diodes added"
+  if {[diode_count] == $before} break
   detailed_route -output_drc $reports/5_eco_${mode}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -report_file $reports/5_eco_${mode}_antennas.rpt

@@ -60,7 +60,7 @@ $(FLOW_DIR)/3_global_place.odb: $(call stamps,$(FLOW_DIR)/2_grid.odb flow/load.t
 	STAGE_INPUT=$(FLOW_DIR)/2_grid.odb STAGE_OUTPUT=$@ $(STAGE) flow/global_place.tcl > $(FLOW_LOGS)/3_global_place.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/3_global_place.log; exit 1; }
 
-$(FLOW_DIR)/3_place.odb: $(call stamps,$(FLOW_DIR)/3_global_place.odb flow/load.tcl flow/place.tcl flow/timing_summary.tcl $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
+$(FLOW_DIR)/3_place.odb: $(call stamps,$(FLOW_DIR)/3_global_place.odb flow/load.tcl flow/spares.tcl flow/place.tcl flow/timing_summary.tcl $(FLOW_SDC)) $(FLOW_VARS) | $(FLOW_LOGS)
 	STAGE_INPUT=$(FLOW_DIR)/3_global_place.odb STAGE_OUTPUT=$@ TIMING_LABEL=flow $(STAGE) flow/place.tcl > $(FLOW_LOGS)/3_place.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/3_place.log; exit 1; }
 

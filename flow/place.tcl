@@ -1,5 +1,6 @@
 source flow/load.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source flow/spares.tcl
 estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR

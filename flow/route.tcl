@@ -91,7 +91,11 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # ANTENNAS ON GLOBAL ROUTES
-repair_antennas $::env(DIODE_CELL) -iterations 5
+# The checker leaves out the metal inside an SRAM behind its input pin (ANTENNAPARTIALMETALAREA,
+# up to 16 of the ratio), so it passed a write-data net of cell buffer 1 at 199.8 that the kit's
+# deck counts at 209.9 without the driver. Repair therefore works to ROUTE_ANTENNA_MARGIN percent
+# below the rule.
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
 check_placement -verbose
 global_connect
 
@@ -113,9 +117,13 @@ detailed_route -output_drc $::env(STAGE_REPORTS)/5_route_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 # ANTENNAS ON DETAILED ROUTES
-# Each repair needs another pass of the router, so the loop stops after three.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas $::env(DIODE_CELL) -iterations 1
+# check_antennas knows no margin, so a round ends when the repair adds no diode. Each repair
+# needs another pass of the router, so the loop stops after three.
+for {set round 0} {$round < 3} {incr round} {
+  set before [diode_count]
+  repair_antennas $::env(DIODE_CELL) -iterations 1 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+  puts "antenna round $round: [expr {[diode_count] - $before}] diodes added"
+  if {[diode_count] == $before} break
   detailed_route -output_drc $::env(STAGE_REPORTS)/5_route_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }

@@ -35,3 +35,12 @@ proc upsize_drivers {iterms} {
   }
   return $sized
 }
+
+# ANTENNA DIODES
+proc diode_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(DIODE_CELL)} { incr count }
+  }
+  return $count
+}

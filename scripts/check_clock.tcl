@@ -28,6 +28,7 @@ proc summary {arrivals} {
 
 # INSERTION DELAY
 # The late arrival at the slow corner, with the constraints' derate, at every register and SRAM clock pin.
+# Only pins that a clock reaches count, since the spare flops have their clock tied off.
 set macro_masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_masters [[$inst getMaster] getName] }
@@ -35,7 +36,7 @@ foreach inst [$block getInsts] {
 set arrival [dict create]
 set registers {}
 set srams {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
   set time [get_property $pin arrival_max_rise]
   if {[get_property [$pin instance] ref_name] in $macro_masters} {
     lappend srams [list [get_full_name $pin] $time]

@@ -145,6 +145,39 @@ foreach net [$block getNets] {
 }
 judge [expr {$intruders == 0}] "no wire in the notch ($intruders shapes)"
 
+# SPARE CELLS
+# The pin rows are the first 20 um inside the die edge, where the port buffers and diodes sit.
+set pin_rows [expr {int(20 * $dbu)}]
+set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
+set spares {}
+set clusters [dict create]
+set misplaced {}
+set clocked {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  lappend spares $inst
+  dict incr clusters [lindex [split [$inst getName] _] 1]
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$die xMin] + $pin_rows && [$box xMax] <= [$die xMax] - $pin_rows &&
+    [$box yMin] >= [$die yMin] + $pin_rows && [$box yMax] <= [$die yMax] - $pin_rows}]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set outline [$macro getBBox]
+    if {[overlaps $box [expr {[$outline xMin] - $halo}] [expr {[$outline yMin] - $halo}] \
+        [expr {[$outline xMax] + $halo}] [expr {[$outline yMax] + $halo}]]} { set inside 0 }
+  }
+  if {!$inside} { lappend misplaced [$inst getName] }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[$pin isInputSignal] && ($net eq "NULL" || [llength [$net getITerms]] == 0 || ![string match spare_*_tie_* [$net getName]])} {
+      lappend clocked [$inst getName]/[[$pin getMTerm] getName]
+    }
+  }
+}
+judge [expr {[llength $spares] > 0}] "[llength $spares] spare cells in [dict size $clusters] clusters"
+judge [expr {[llength $misplaced] == 0}] "no spare cell in the pin rows or an SRAM halo [lrange $misplaced 0 4]"
+judge [expr {[llength $clocked] == 0}] "every spare input on a spare tie net [lrange $clocked 0 4]"
+
 # MACROS
 set banks {}
 set buffers {}

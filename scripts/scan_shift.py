@@ -145,8 +145,10 @@ for chain in range(CHAINS):
         fail(f"chain {chain} holds no flops")
     lengths.append(len(visited))
     print(f"scan chain {chain}: {len(visited)} flops")
-flop_count = sum(FLOP.fullmatch(master) is not None for master, _ in instances.values())
-print(f"{sum(lengths)} of {flop_count} flops on the chains")
+flops = [name for name, (master, _) in instances.items() if FLOP.fullmatch(master)]
+spare_flops = [name for name in flops if name.startswith("spare_")]
+print(f"{sum(lengths)} of {len(flops) - len(spare_flops)} flops on the chains, "
+      f"{len(spare_flops)} spare flops off them")
 
 # SIMULATION COPY
 # Icarus can lose bits behind a buffered or gated clock, because the kit's flops switch Q in the
