@@ -146,6 +146,73 @@ def case_commit_inflight(rng):
     return beats
 
 
+# Set 1 is reloaded right behind the last symbol that reads it, and the bench offers the
+# first table word of each reload after its own gap, so that the word reaches the read side
+# in each cycle around that symbol's last read. The first word rewrites a point of the last
+# read, and the symbol must still see the old label.
+RELOAD_GAPS = 20
+RELOAD_PLAN = [
+    (QPSK, 0, 4, (0x3, 0x1, 0x2)),
+    (QAM64, 56, 8, (0x3F, 0x15, 0x2A, 0x0C)),
+]
+
+
+def reload_output(table, order, symbol, block_scale):
+    y_i, y_q, csi = symbol
+    context = {"y_i": y_i, "y_q": y_q, "c_i": csi, "c_q": csi, "block_end": True,
+               "mode": order, "rotated": False, "coef_a": 0, "coef_b": 0,
+               "scale": block_scale, "set": 1, "table": table + [0] * (256 - len(table))}
+    return model.demap_symbol(context)
+
+
+def sensitive_symbol(rng, points, table, changed, order, block_scale):
+    """A symbol near the changed points whose output differs between the two tables."""
+    while True:
+        x_i, x_q, _ = points[rng.choice(changed)]
+        symbol = (min(max(round(x_i + rng.gauss(0, 150)), -2048), 2047),
+                  min(max(round(x_q + rng.gauss(0, 150)), -2048), 2047),
+                  rng.randrange(64, 256))
+        old = reload_output(table[0], order, symbol, block_scale)
+        if old != reload_output(table[1], order, symbol, block_scale):
+            return symbol
+
+
+def case_reload_sweep(rng):
+    beats = []
+    for order, first_point, count, flips in RELOAD_PLAN:
+        block_scale = 12
+        points = cons.qam_points(order, False)
+        labels = [label for _, _, label in points]
+
+        # From reset one load leaves set 1 active. Later set 1 is active already, so two loads
+        # fill both sets and keep it so.
+        for _ in range(2 if beats else 1):
+            beats += load_beats(order, False, scale=block_scale)
+
+        for reload in range(RELOAD_GAPS):
+            flip = flips[reload % len(flips)]
+            old_table = [table_word(x_i, x_q, label) for (x_i, x_q, _), label in zip(points, labels)]
+            new_labels = [label ^ flip if first_point <= index < first_point + count else label
+                          for index, label in enumerate(labels)]
+            new_table = [table_word(x_i, x_q, label) for (x_i, x_q, _), label in zip(points, new_labels)]
+
+            # the symbol ahead must notice the first word alone
+            first_only = list(old_table)
+            first_only[first_point] = new_table[first_point]
+            ahead = sensitive_symbol(rng, points, (old_table, first_only), [first_point], order, block_scale)
+            behind = sensitive_symbol(rng, points, (old_table, new_table),
+                                      list(range(first_point, first_point + count)), order, block_scale)
+
+            beats += [config_beat(REG_TABLE_PTR, first_point)]
+            beats += block_beats([ahead], False)
+            beats += commit()
+            beats += [table_beat(word) for word in new_table[first_point:first_point + count]]
+            beats += commit()
+            beats += block_beats([behind], False)
+            labels = new_labels
+    return beats
+
+
 def case_errors(rng):
     beats = []
 
@@ -374,6 +441,7 @@ CASES = [
     ("qdelay", case_qdelay, 2),
     ("config_order", case_config_order, 3),
     ("commit_inflight", case_commit_inflight, 4),
+    ("reload_sweep", case_reload_sweep, 11),
     ("errors", case_errors, 5),
     ("nuc_axes", case_nuc_axes, 6),
     ("strips", case_strips, 7),
