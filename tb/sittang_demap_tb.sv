@@ -10,6 +10,8 @@ module sittang_demap_tb;
   localparam int MAX_REPORTS   = 10;    // printed per case
   localparam int HOLD_CYCLES   = 3000;
   localparam int DRAIN_SAMPLES = 8;
+  localparam int RELOAD_GAPS   = 20;
+  localparam int SWEEP_SETTLE  = 4;
   localparam real CELL_CYCLES_MAX = 16.0;
 
   // LATENCY BUDGET
@@ -25,6 +27,7 @@ module sittang_demap_tb;
   // PACKET FIELDS
   localparam logic [1:0] PACKET_CELL   = 2'd0;
   localparam logic [1:0] PACKET_CONFIG = 2'd1;
+  localparam logic [1:0] PACKET_TABLE  = 2'd2;
   localparam logic [3:0] REG_MODE      = 4'd0;
   localparam logic [3:0] REG_COMMIT    = 4'd4;
 
@@ -114,6 +117,8 @@ module sittang_demap_tb;
   int          ready_percent = 0;
   int unsigned ready_release = 0;
   bit          drain_mode = 0;
+  bit          sweep_mode = 0;
+  int          sweep_gap = 0;
   int unsigned first_out_cycle = 0;
   int unsigned last_out_cycle = 0;
   int unsigned last_in_cycle = 0;
@@ -463,6 +468,16 @@ module sittang_demap_tb;
         @(posedge clk);
       end
 
+      // reload sweep, idle pipeline before every cell and a gap of its own before each reload
+      if (sweep_mode && in_mem[in_index][33:32] == PACKET_CELL)
+        wait_for_outputs(SWEEP_SETTLE);
+      if (sweep_mode && in_mem[in_index][33:32] == PACKET_TABLE && in_index > 0
+          && in_mem[in_index - 1][33:32] == PACKET_CONFIG && in_mem[in_index - 1][31:28] == REG_COMMIT) begin
+        next_valid = 1'b0;
+        repeat (sweep_gap) @(posedge clk);
+        sweep_gap = (sweep_gap + 1) % RELOAD_GAPS;
+      end
+
       next_valid = 1'b1;
       next_tuser = in_mem[in_index][39:32];
       next_tdata = in_mem[in_index][31:0];
@@ -799,6 +814,18 @@ module sittang_demap_tb;
     directed_run(OWN_LOCK | OWN_PENDING);
   endtask
 
+  // RELOAD SWEEP
+  // Each reload of set 1 in case reload_sweep follows the commit that releases the set, right
+  // behind the last symbol that reads it. Its first table word is offered 0 to 19 cycles after
+  // the commit, so that the word reaches the read side in each cycle from 13 cycles before that
+  // symbol's last read (64-QAM) to 20 cycles after it (QPSK). The symbol must read the old label.
+  task automatic run_reload_sweep();
+    sweep_mode = 1'b1;
+    sweep_gap = 0;
+    run_case("reload_sweep");
+    sweep_mode = 1'b0;
+  endtask
+
   // RUNS
   task automatic run_drain();
     drain_mode = 1'b1;
@@ -974,6 +1001,8 @@ module sittang_demap_tb;
         ready_mode = READY_ALWAYS;
         restart();
         run_case("commit_inflight");
+        restart();
+        run_reload_sweep();
       end
       "errors": begin
         run_case("errors");
