@@ -95,3 +95,12 @@ unit-sizes: $(UNIT_SIZES_FLAT)
 update-views: views
 	mkdir -p views
 	cp $(FLOW_VIEWS)/sittang_demap.lef $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/sittang_demap_$(corner).lib) views/
+
+# SPARE CELLS
+# The free spares of each kind and the clock leaves with room nearest to an instance, for a
+# metal-only change: make find-spares SPARE_NEAR='u_config.lock$$_DFFE_PN0P_'
+SPARE_ODB ?= $(FLOW_DIR)/6_final.odb
+
+.PHONY: find-spares
+find-spares:
+	STAGE_INPUT=$(SPARE_ODB) SPARE_NEAR='$(SPARE_NEAR)' openroad -no_init -exit scripts/find_spares.tcl

@@ -41,6 +41,92 @@ results repeat.
      - ``scripts/check_liberty.tcl``
      - ``build/liberty_check/``
 
+Spare cells
+-----------
+
+A late functional fix must be possible in metal alone, so the placement stage
+(``flow/spares.tcl``, sourced by ``flow/place.tcl`` right after global placement) puts 48
+clusters of spare gates on the base layers. A cluster holds the twelve gates below and the four
+tie cells that hold their inputs. The mix follows what the function's own netlist uses most
+(``build/flow/1_synth.v``: 7,287 NAND2, 4,246 NOR2, 4,110 inverters, 3,562 OAI21, 3,154 AOI21,
+3,816 XOR2 and XNOR2, 5,783 flops) and the fixes that a block like this gets late. An inverted
+or missing enable takes an inverter or a NAND or NOR with one spare input, a wrong compare bit
+an XOR, a sticky flag a flop with a gate in front of it, and one more pipeline stage a flop. The
+mux serves a wrong select and the buffer a long reconnection. The 576 gates are 1.45% of the
+39,712 logic cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Block
+     - Area (um2)
+   * - ``sg13g2_inv_1``
+     - 2
+     - 96
+     - 522.5
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 96
+     - 696.7
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 96
+     - 696.7
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 48
+     - 435.5
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 48
+     - 435.5
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 48
+     - 696.7
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 48
+     - 870.9
+   * - ``sg13g2_buf_2``
+     - 1
+     - 48
+     - 435.5
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - 48
+     - 2,351.5
+   * - ``sg13g2_tielo``
+     - 4
+     - 192
+     - 1,393.5
+   * - Total
+     - 16
+     - 768
+     - 8,534.9
+
+The clusters follow the logic. The placed standard cells are split in two at the median of
+the longer side of their bounding box, again and again, until there are 48 parts of equal cell
+count. Each unit therefore gets clusters in proportion to its cells, and no register is far
+from one. A cluster's anchor is the cell of its part nearest the part's centroid, at least
+25 um from the die edge, which keeps the clusters out of the pin rows. The gates are put on a
+small grid around the anchor, and legalization keeps them out of the SRAM halos and the notch.
+The log of the placement stage lists every cluster with its place and the unit that holds most
+of the registers of its part.
+
+Every spare input hangs on a ``sg13g2_tielo`` of at most eight loads (Liberty's fanout limit),
+so a fix cuts an input from its tie net and reconnects it in metal. Outputs stay open. The spare
+flops have clock, data and reset tied low, so they sit in reset, join neither the clock tree nor
+a scan chain and draw no clock power. Gates and tie cells are ``dont_touch``, which keeps repair
+off them. The flops are not, because a ``dont_touch`` flop stops the tree builder, and with a
+tied clock they have no path to repair. The register loops of the tree, ECO and clock checks
+take only the clock pins that a clock reaches (``all_registers -clock``), since a tied clock pin
+has no arrival. ``make check-floorplan`` fails when the block has no spare, when a spare lies in
+the first 20 um inside the die edge or in an SRAM halo, or when a spare input is not on a spare
+tie net.
+
 Clock tree
 ----------
 
@@ -179,12 +265,20 @@ The route stage runs in this order:
    table's long write-data nets the extracted slew is up to 1.37 times the global-route
    estimate. Each driver of an SRAM input above 0.42 ns (``ROUTE_SRAM_SLEW``) goes up one drive
    strength, for at most three rounds with incremental rerouting.
-#. Antenna repair on the global routes with diodes and jumpers.
+#. Antenna repair on the global routes with diodes and jumpers, aiming 10% below the ratio of
+   200 (``ROUTE_ANTENNA_MARGIN``). The router's check leaves out the metal inside an SRAM behind
+   its input pins, which the LEF gives as ``ANTENNAPARTIALMETALAREA`` and the kit's deck counts.
+   On release 1.1 it passed a write-data net into cell buffer 1 at 199.8, which the stricter copy
+   of the deck from the sign-off command's notes counted at 209.9 (Metal1 0.9, Metal2 12.4,
+   Metal3 196.7), because 9 of the ratio lie in the SRAM's own Metal1 and Metal2. The largest
+   such share in either SRAM's LEF is 15.6 (``ANTENNAMAXAREACAR``), which the margin covers.
 #. A gate. Detailed routing starts only when the setup slack at the slow corner is at least
    -0.3 ns, because global-route parasitics read pessimistic and extraction recovers that much.
    A global route with overflow stops the run before this point.
-#. Detailed routing for at most 40 iterations, then up to three rounds of antenna repair, each
-   with another detailed route.
+#. Detailed routing for at most 40 iterations, then up to three rounds of antenna repair with
+   the same margin, each with another detailed route. ``check_antennas`` has no margin, so a
+   round ends when the repair adds no diode. The ECO passes repair their rerouted nets the same
+   way.
 #. The routed database is written, and then extracted to report the slack of both corners with
    nominal parasitics.
 
@@ -256,6 +350,59 @@ the two SRAM GDS files from the PDK. KLayout looks for the LEF files relative to
 folder, and a GDS streamed with wrong paths silently loses its vias, so the technology file is
 written for ``build/flow`` and any warning in the log other than the SRAMs' empty placeholder
 cells fails the step.
+
+Metal-only changes
+------------------
+
+A late fix to a released block is made in metal when the masks of the base layers are already
+made. It rewires spare cells on Metal1 to Metal5 and leaves every cell, every fill cell and the
+supply straps on TopMetal1 and TopMetal2 where the release put them. The committed ``rtl/``
+stays that of the release, so that ``make`` still rebuilds the released database.
+
+#. Write the fix as a patch of the RTL, ``eco/NAME.patch``, and any new or changed test
+   beside it. Apply it to a copy of the project under ``build/eco/NAME/`` and run the bench
+   there. The copy's ``make synth`` gives the patched netlist, ``build/eco/NAME/build/flow/1_synth.v``,
+   which is the reference for equivalence and the netlist that the edit must match register by
+   register.
+#. Find the spares. ``make find-spares SPARE_NEAR=INSTANCE`` (a register such as
+   ``u_config.lock$$_DFFE_PN0P_``, with the dollar doubled for make) reads the released
+   ``6_final.odb`` (or ``SPARE_ODB``) and lists, for each kind, the three free spares nearest to
+   the instance, with their distance, and the three nearest leaf clock nets that have fewer
+   than 8 sinks. A spare is free while every input is still on its tie net. A spare flop must
+   take its clock from such a leaf, because Liberty's fanout limit of 8 binds clock nets too.
+#. Write the edit as ``eco/NAME.tcl`` on the released ``6_final.odb``. It cuts the function's
+   pins that change, clears ``dont_touch`` on the spares it uses (odb refuses to disconnect a
+   pin of a ``dont_touch`` cell, ODB-0370), connects their inputs to the new nets
+   (``dbITerm disconnect`` and ``connect``), and then routes only what it touched: ``global_route -start_incremental``,
+   ``odb::dbWire_destroy`` on each net whose pins changed, ``global_route -end_incremental``,
+   ``detailed_route`` and ``repair_antennas -jumper_only`` with ``ROUTE_ANTENNA_MARGIN``. A diode
+   would be a new cell on the base layers, so antenna repair may only use jumpers here. The
+   script writes ``build/eco/NAME/6_final.odb``, its DEF and its netlist.
+#. The edit replaces the route, ECO and fill stages. Placement, the clock tree and the fill are
+   not run again. The GDS, the views and the checks are run again on the new database, with
+   ``FLOW_DIR`` pointed at ``build/eco/NAME``.
+#. Sign-off uses a configuration of its own, a copy of ``signoff/sittang_demap.toml`` with its
+   files pointed at the edit and a ``[frozen]`` table that keeps the base layers:
+
+   .. code-block:: toml
+
+      [files]
+      synth = "build/eco/NAME/build/flow/1_synth.v"
+      odb = "build/eco/NAME/6_final.odb"
+      gds = "build/eco/NAME/6_final.gds"
+
+      [frozen]
+      start = "build/flow/6_final.odb"
+      keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+      layers = ["TopMetal1", "TopMetal2"]
+      reason = "a metal-only change rewires spare cells on Metal1 to Metal5; cells, fill and the supply straps stay as released"
+
+   ``signoff validate`` reads this table. With ``start`` pointing at the released database,
+   ``base_layers`` fails on any cell that was added, removed, resized or moved, fill included,
+   and ``layers`` on any change to the supply straps. A spare flop that joins the clock tree
+   changes its sinks, which is why ``clock_tree`` is not kept.
+
+No metal-only change has been made on release 1.2, and none is committed.
 
 Hand-off views
 --------------

@@ -1,4 +1,4 @@
-# Writes the die, the obstructions, the macros, the cells and the top supply straps of a
+# Writes the die, the obstructions, the macros, the cells, the spares and the top supply straps of a
 # database as plain boxes in micrometres, for scripts/layout_picture.py.
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
@@ -25,6 +25,13 @@ foreach inst [$block getInsts] {
   }
   if {[$master isBlock]} {
     emit $out macro [$inst getBBox] $dbu
+  } elseif {[string match spare_* [$inst getName]]} {
+    # A spare is drawn 6 um larger on every side, so that its cluster shows at the picture's size.
+    set box [$inst getBBox]
+    set margin [expr {6 * $dbu}]
+    puts $out [format "spare %.2f %.2f %.2f %.2f" \
+      [expr {([$box xMin] - $margin) / double($dbu)}] [expr {([$box yMin] - $margin) / double($dbu)}] \
+      [expr {([$box xMax] + $margin) / double($dbu)}] [expr {([$box yMax] + $margin) / double($dbu)}]]
   } else {
     emit $out cell [$inst getBBox] $dbu
   }

@@ -15,7 +15,7 @@ if not os.path.isfile(boxes_path):
 layout = pya.Layout()
 layout.dbu = 0.01
 top = layout.create_cell("sittang_demap")
-kinds = ["die", "obstruction", "macro", "cell", "strap"]
+kinds = ["die", "obstruction", "macro", "cell", "spare", "strap"]
 layers = {kind: layout.layer(number, 0) for number, kind in enumerate(kinds, 1)}
 counts = dict.fromkeys(kinds, 0)
 with open(boxes_path) as lines:
@@ -36,7 +36,7 @@ index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.select_cell(view.cellview(index).layout().cell_by_name("sittang_demap"), index)
 styles = {"die": (0x000000, 1), "obstruction": (0xc0c0c0, 2), "macro": (0x2050a0, 0),
-          "cell": (0xd06020, 0), "strap": (0xa08000, 1)}
+          "cell": (0xd06020, 0), "spare": (0x10a040, 0), "strap": (0xa08000, 1)}
 for kind in kinds:
     props = pya.LayerPropertiesNode()
     props.source = f"{kinds.index(kind) + 1}/0@{index + 1}"
