@@ -300,6 +300,17 @@ Where requests meet
      - A table write waits until every earlier symbol that uses that set has
        made its last table read. Earlier symbols therefore read the old
        points, and the stream stalls only for the wait.
+   * - Table write against a table read in flight
+     - A read returns the points of its set as they stood when its symbol
+       reached the read side of the cell buffer. Every table word ahead of the
+       symbol in the stream is in them and no later word is, in whatever
+       cycle the write meets the read. A later word for the same set is taken
+       only after the banks have sampled the address of the symbol's last
+       read, even when it follows that read at once. A write to the other set
+       can meet a read in the same bank, and then waits one cycle. The
+       specification does not state this outcome. It is the behaviour of the
+       RTL, and the reference model, which applies the stream in order,
+       agrees.
    * - ``COMMIT`` against symbols in flight
      - The commit never waits. Symbols already issued keep their own set and
        mode.
