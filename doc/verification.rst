@@ -36,7 +36,8 @@ Runs
      - Case ``qdelay``, Q-delay pairing over back-to-back blocks
    * - ``+test=config_order``
      - Case ``config_order`` with ``m_axis_tready`` held low for 3,000 cycles,
-       then case ``commit_inflight`` from reset
+       then case ``commit_inflight`` from reset, then case ``reload_sweep``
+       from reset with a gap of its own before each reload
    * - ``+test=errors``
      - Case ``errors``, then directed cases from reset for each status bit and
        framing event, rotated one-cell and three-cell blocks, and a set reload
@@ -114,6 +115,22 @@ QPSK symbol of set 1 waits as the third job after reset, and set 1 is then
 reloaded with every label inverted. The QPSK symbol must still give +31 for
 both bits. A reload that does not wait gives -31.
 
+The ``reload_sweep`` case reloads set 1 right behind the last symbol that
+reads it, 20 times after a QPSK symbol and 20 times after a 64-QAM symbol.
+Each reload follows the commit that releases set 1 and rewrites the points of
+the symbol's last read (points 0 to 3, or 56 to 63) with other labels. A commit
+and a symbol that reads the new labels come next. The generator picks each
+symbol ahead of a reload so that its LLRs change when its last read sees the
+first new word alone, and each symbol behind so that they change when it
+misses the reload.
+
+The bench waits for an idle pipeline before every cell and offers the first
+table word of reload n after n mod 20 idle cycles. We measured the timing once
+with a probe on the configuration stage in a copy of the bench. The word then
+reaches the read side from 13 cycles before the last read of the symbol ahead
+is issued to 20 cycles after it, and it is taken in the second cycle after that
+read at the earliest.
+
 The test-mode pulses check that ``rst_n`` alone clears every stage when the
 synchronizer is bypassed. We stream QPSK symbols, set ``test_mode``, and pull
 ``rst_n`` low for 0.3 of a clock period between two rising edges. No output beat
@@ -130,25 +147,95 @@ The sign-off's mutant check (``signoff run signoff/sittang_demap.toml --only
 mutants``) left two mutants alive in every run of the release 1.0 RTL, and a
 third in some runs. None of them changes a port under any input sequence.
 
-The clock gates of release 1.1 add two survivors, and the bench and its cases
-could not answer them, because both are locked for this release so that the
-changed design is judged by the same bench. On the release 1.1 RTL the check
-passes with 28 of 30 caught in the ``all`` draw and 18 of 20 in ``control``
-(run route-8). The two survivors of release 1.0 below are now number 21 of the
-``all`` draw and 110 of ``control``.
+The clock gates of release 1.1 added two survivors, 19 and 96, while the bench
+and its cases were locked so that the changed design was judged by the same
+bench. The bench is open again after release 1.1, and 19 got the
+``reload_sweep`` case and 96 the argument below. Neither is caught, and the
+check passes as before.
 
-* ``u_candidates.read0_set`` stuck at 0 (``rtl/demap_candidates.sv``, mutant
-  19 of the ``all`` draw) clears the read-side bit of ``set_busy`` for set 1
-  in the cycle after a read of set 1 issues. A table word for set 1 accepted
-  in that cycle is written one cycle later, after the banks have sampled the
-  read address, so the read still returns the old points. We have not proved
-  this, and the tool left it undecided.
-* ``u_transform.u_line_search.accumulating`` stuck at 1
-  (``rtl/demap_line_search.sv``, mutant 96 of the ``control`` draw) was proved
-  to change no output on the release 1.0 RTL. The proof now ends undecided,
-  most likely because the registers it steers sit behind the line search's
-  clock gate, so it counts as a survivor. ``accumulating`` itself stays on the
-  free clock, and the gate changes nothing on its data side.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Bench of release 1.1 (commit 27f3ba1)
+     - With ``reload_sweep`` (commit d1cb5d9)
+   * - ``all`` draw caught
+     - 28 of 30, 2 more proved equivalent
+     - 28 of 30, 2 more proved equivalent
+   * - ``control`` draw caught
+     - 18 of 20, 2 more proved equivalent, 99 set aside
+     - 18 of 20, 2 more proved equivalent, 99 set aside
+   * - Survivors
+     - 19, 21, 96, 110
+     - 19, 21, 96, 110
+   * - Lines covered
+     - 99.497 % (990 of 995)
+     - 99.497 % (990 of 995)
+   * - Branches covered
+     - 98.771 % (402 of 407)
+     - 98.771 % (402 of 407)
+
+Both columns come from ``signoff run signoff/sittang_demap.toml --only
+lock,design,bench,mutants,coverage`` on the commit named, each with its own
+output folder. The tool fixes the draws, and they were the same in both runs.
+The two survivors of release 1.0 below are number 21 of the ``all`` draw and
+110 of ``control``.
+
+``u_candidates.read0_set`` stuck at 0 (``rtl/demap_candidates.sv``, mutant 19
+of the ``all`` draw) drops the bit of set 1 from ``set_busy`` in the cycle
+after a read of set 1 issues, and sets the bit of set 0 there instead. It
+changes cycles at the ports but never a value:
+
+* A waiting table word for set 1 is taken in that cycle instead of the next.
+  It is written in the following cycle at the earliest, and the banks sampled
+  the read address at the end of the cycle in which the word was taken. The
+  kit's SRAM model keeps its read data through a write, so the read still
+  returns the old points. The reload flag (own status bit 3) rises one cycle
+  early.
+* A table word for set 0 that meets a read of set 1 can wait one cycle more.
+  It goes to the inactive set, which no symbol reads before the next commit,
+  and the stream behind it moves back by a cycle.
+
+The ``reload_sweep`` case checks the first point at the ports. With the mutant
+planted by hand in a copy of the RTL, the first word of 16 of the 40 reloads
+was taken in the cycle after the last read of set 1, and every beat matched
+the model. Over the ``modes`` case the second point delayed output beats by up
+to 4 cycles. The specification fixes neither the cycle in which a table word
+is taken nor the pace of a reload, so no test from the specification can catch
+this mutant, and we do not pin the RTL's own cycles in the bench. The tool
+reports it as survived. Its ``dprove`` run stopped at the 20 s CPU limit
+without a result, and its PDR run stopped at frame 4 with neither an invariant
+nor a counterexample.
+
+``u_transform.u_line_search.accumulating`` stuck at 1
+(``rtl/demap_line_search.sv``, mutant 96 of the ``control`` draw) lets
+``accumulator_row`` load ``sum_row`` on every edge of the search clock, not
+only during the row steps. It changes no output in any cycle.
+
+* ``accumulator_row`` is read only through ``sum_row`` in a row step other
+  than the first (``first_row`` low). ``sum_row`` leaves the line search only as
+  ``row_base``, which loads on the last row step.
+* ``accumulating`` is ``dividing`` three cycles late. ``first_row`` marks its
+  first cycle and ``last_row`` its last, and ``dividing`` is high for 8
+  consecutive cycles per symbol. The row steps of a symbol are therefore one
+  run of 8 cycles, 5 to 12 cycles after acceptance, with ``accumulating`` high
+  throughout.
+* Every value of ``accumulator_row`` that a step reads was written by the step
+  before it in the same run, in both designs. The extra loads of the mutant
+  fall outside the runs, and the first step of a run does not read the
+  register.
+* The search clock is open through every run, because the symbol is held
+  until the cycle after its read 0, which comes 12 cycles after acceptance at
+  the earliest.
+
+A copy of the RTL with the mutant planted by hand gave the same value on
+every output port and on ``row_base`` and ``row_slope`` in every cycle of the
+``weighted``, ``strips``, ``modes``, ``config_order`` and ``backpressure``
+runs. The tool reports it as survived. Its ``dprove`` run stopped at the
+20 s CPU limit without a result, and its PDR run stopped at frame 16 with
+neither an invariant nor a counterexample. On release 1.0, without the search
+clock gate, the same mutant was proved equivalent.
 
 Bit 1 of a partial sum in the weight square (``rtl/demap_line_search.sv``,
 function ``square``, survivor 20 of the ``all`` draw) stuck at 0 changes
