@@ -114,6 +114,13 @@ says = "FAIL: 24 north pins above their south partners"
 needs = ["build/flow/views/sittang_demap.gds"]
 
 [[fault]]
+name = "seam_north_pin"
+build = "python3 tests/faults/seam_north_pin.py build/flow/views/sittang_demap.gds"
+command = "sh -c 'mkdir -p build/seam && python3 scripts/seam_gds.py build/flow/views/sittang_demap.gds 1168.02 build/seam/sittang_demap_stack.gds && python3 scripts/seam_pins.py build/flow/views/sittang_demap.lef build/seam/sittang_demap_stack.gds $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map 1168.02'"
+says = "FAIL: layout: 24 north pins of u_lower meet their south partners"
+needs = ["build/flow/views/sittang_demap.gds", "build/flow/views/sittang_demap.lef"]
+
+[[fault]]
 name = "cell_in_notch"
 build = "openroad -no_init -exit tests/faults/cell_in_notch.tcl"
 command = "env STAGE_INPUT=build/flow/3_place.odb FLOW_VARS=build/flow/orfs/objects/ihp-sg13g2/sittang_demap/base/vars.tcl openroad -no_init -exit scripts/check_floorplan.tcl"
