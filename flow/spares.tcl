@@ -95,7 +95,8 @@ foreach anchor $anchors {
     set tie [odb::dbInst_create $block $tie_master "${name}_tie_$tie_index"]
     $tie setLocation [expr {$x + ($tie_index - 2) * $pitch}] [expr {$y + 2 * $pitch / 2}]
     $tie setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${name}_tie_$tie_index"]
+    # Verilog keeps nets and instances in one name space, so the net is not named after its tie.
+    set net [odb::dbNet_create $block "${name}_low_$tie_index"]
     [$tie findITerm L_LO] connect $net
     foreach pin [lrange $inputs $first [expr {$first + $spare_tie_fanout - 1}]] { $pin connect $net }
     lappend cells $tie

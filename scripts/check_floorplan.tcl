@@ -169,7 +169,7 @@ foreach inst [$block getInsts] {
   if {!$inside} { lappend misplaced [$inst getName] }
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
-    if {[$pin isInputSignal] && ($net eq "NULL" || [llength [$net getITerms]] == 0 || ![string match spare_*_tie_* [$net getName]])} {
+    if {[$pin isInputSignal] && ($net eq "NULL" || [llength [$net getITerms]] == 0 || ![string match spare_*_low_* [$net getName]])} {
       lappend clocked [$inst getName]/[[$pin getMTerm] getName]
     }
   }

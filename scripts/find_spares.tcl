@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
   set free 1
   foreach pin [$inst getITerms] {
     if {![$pin isInputSignal]} continue
-    if {[$pin getNet] eq "NULL" || ![string match spare_*_tie_* [[$pin getNet] getName]]} { set free 0 }
+    if {[$pin getNet] eq "NULL" || ![string match spare_*_low_* [[$pin getNet] getName]]} { set free 0 }
   }
   if {!$free} continue
   set spare_box [$inst getBBox]
