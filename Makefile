@@ -6,7 +6,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include flow/backend.mk
 
-.PHONY: test proof cases check-cases ci early signoff clean scan-shift x-after-reset picture check-liberty unit-sizes
+.PHONY: test proof cases check-cases ci early signoff clean scan-shift x-after-reset picture check-liberty unit-sizes seam
 
 # MODEL AND CASES
 proof:
@@ -51,6 +51,26 @@ early: $(FLOW_DIR)/3_place.odb
 check-liberty: $(FLOW_DIR)/6_final.odb $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/sittang_demap_$(corner).lib) $(FLOW_VARS)
 	STAGE_INPUT=$< CHECK_VIEWS=$(FLOW_VIEWS) CHECK_CORNERS="$(FLOW_CORNERS)" openroad -no_init -exit scripts/check_liberty.tcl
 
+# SEAM OF TWO STACKED INSTANCES
+# The views of one instance stacked twice at the column's pitch, as the chip places them: the kit's
+# DRC deck on the joined layout, the pins that meet at the seam, and flat timing of the crossing.
+# SEAM_VIEWS may name the views of another build, which is then only read.
+SEAM_VIEWS ?= $(FLOW_VIEWS)
+SEAM_DIR ?= build/seam
+SEAM_PITCH = 1168.02
+SEAM_JOBS ?= 4
+
+seam: $(foreach view,sittang_demap.gds sittang_demap.lef sittang_demap.v pin_order.cfg $(foreach corner,$(FLOW_CORNERS),sittang_demap_$(corner).lib),$(SEAM_VIEWS)/$(view))
+	mkdir -p $(SEAM_DIR)
+	$(PYTHON) scripts/seam_gds.py $(SEAM_VIEWS)/sittang_demap.gds $(SEAM_PITCH) $(SEAM_DIR)/sittang_demap_stack.gds
+	$(PYTHON) scripts/seam_wrapper.py $(SEAM_VIEWS)/sittang_demap.v $(SEAM_VIEWS)/pin_order.cfg $(SEAM_DIR)/sittang_demap_stack.v
+	status=0; \
+	$(PYTHON) scripts/seam_pins.py $(SEAM_VIEWS)/sittang_demap.lef $(SEAM_DIR)/sittang_demap_stack.gds $(PLATFORM_HOME)/sg13g2.map $(SEAM_PITCH) || status=1; \
+	SRAM_NAMES="$(SRAM_NAMES)" SEAM_JOBS=$(SEAM_JOBS) $(PYTHON) scripts/seam_timing.py $(SEAM_VIEWS)/sittang_demap.v \
+	  $(SEAM_DIR)/sittang_demap_stack.v $(SEAM_VIEWS)/sittang_demap $(SEAM_DIR)/timing || status=1; \
+	SRAM_NAMES="$(SRAM_NAMES)" $(PYTHON) scripts/seam_drc.py $(SEAM_DIR)/sittang_demap_stack.gds $(SEAM_DIR)/drc || status=1; \
+	exit $$status
+
 # SIGN-OFF
 # The whole flow to GDS and the views, the command's every check, then the project's own checks
 # of what the command does not measure. Each step runs even if an earlier one fails, and the
@@ -61,6 +81,7 @@ signoff: $(FLOW_DIR)/6_final.gds views
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/sittang_demap_rotated.toml --only bench,placement,power,goals --out build/signoff/rotated || status=1; \
+	$(MAKE) seam || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/6_final.odb || status=1; \
 	$(PYTHON) scripts/x_after_reset.py || status=1; \
 	$(MAKE) check-floorplan || status=1; \
