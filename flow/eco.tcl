@@ -260,7 +260,11 @@ if {$mode eq "func"} {
     }
     upsize_drivers $iterms
   }
-  repair_timing -setup -sequence sizeup,swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  # The split buffers, the resized clock buffers and the rerouted nets of this pass have no
+  # extracted wire until the pass ends. On run route-9 the worst path (transform read pointer into
+  # queue_done) was repaired to +0.031 ns and read -0.040 ns once rerouted and extracted, so setup
+  # is repaired with 0.07 ns more than the ECO margin.
+  repair_timing -setup -sequence sizeup,swap -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + 0.07}] -repair_tns 100
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
