@@ -263,7 +263,7 @@ if {$mode eq "func"} {
   # The split buffers, the resized clock buffers and the rerouted nets of this pass have no
   # extracted wire until the pass ends. On run route-9 the worst path (transform read pointer into
   # queue_done) was repaired to +0.031 ns and read -0.040 ns once rerouted and extracted, so setup
-  # is repaired with 0.07 ns more than the ECO margin.
+  # is repaired with 0.07 ns more than the ECO margin, and a pass that still misses runs again.
   repair_timing -setup -sequence sizeup,swap -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + 0.07}] -repair_tns 100
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -320,7 +320,7 @@ set ::env(SPEF_PREFIX) $::env(ECO_SPEF_OUTPUT)
 source flow/extract.tcl
 read_extracted $::env(SPEF_PREFIX)
 source flow/timing_summary.tcl
-misses $mode
+set missed [misses $mode]
 report_design_area
 
 # OPENS
@@ -330,3 +330,15 @@ if {[catch {exec python3 scripts/check_spef_nets.py $::env(SPEF_PREFIX).nominal.
   error "eco: $result"
 }
 puts $result
+
+# SECOND ROUND
+# With 0.1 ns of margin the functional pass of run route-9b repaired the worst path to +0.050 ns,
+# and it read -0.027 ns once the pass had rerouted 236 nets. Sized again on that extraction, the
+# same path reached +0.103 ns. A pass that still misses therefore runs once more, on its own
+# database and extraction, in a session of its own.
+if {$missed && ![info exists ::env(ECO_ROUND)]} {
+  puts "eco $mode: second round"
+  set ::env(ECO_ROUND) 2
+  set ::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  exec openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
+}
