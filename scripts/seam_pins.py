@@ -56,7 +56,7 @@ def main(lef_path, stack_path, map_path, pitch_text):
         failures += not ok
 
     # ABSTRACT
-    macro, width, height, shapes, uses, _ = read_lef(lef_path)
+    macro, width, height, shapes, _, _ = read_lef(lef_path)
     judge(abs(height - pitch) < GRID / 2, f"abstract: {macro} is {height:g} um tall, the pitch is {pitch:g} um")
     lower = {name: [(layer, rect) for layer, rect in shapes[name] if rect[3] >= height - GRID / 2] for name in shapes}
     upper = {name: [(layer, (rect[0], rect[1] + pitch, rect[2], rect[3] + pitch)) for layer, rect in shapes[name]
