@@ -26,7 +26,7 @@ y = 412.02 um in the block's own coordinates.
 * The south edge of one instance abuts the north edge of the instance below. The ``status_out``
   and ``scan_out`` pins on the south edge sit at exactly the x of the ``status_in`` and
   ``scan_in`` pins on the north edge, so they meet the next instance's inputs by abutment and
-  need no routing.
+  need no routing. ``make seam`` holds two stacked instances to this (see Clock).
 * Of the top instance, ``status_in`` and ``scan_in`` come from the chip. Of the bottom
   instance, ``status_out`` goes to the demodulator controller and ``scan_out`` to the chip's
   scan outputs. ``status_in`` of the top instance never reaches the controller, because each
@@ -112,12 +112,53 @@ timing with the models is exact once the tree is built.
      - 0.268 ns
      - 0.328 ns
 
-The status and scan chains cross from one instance to the next with no wire between them. Each
-end of the crossing may take 3.34 ns inside its block (the period less 3.6 ns outside and the
-setup uncertainty), so the two ends together may take 6.68 ns of the 6.94 ns that the period
-allows after one setup uncertainty. The skew between the ``clk`` pins of neighbouring instances
-must therefore stay within 0.26 ns, and the chip must time the crossing for hold at the fast
-corner with the models in place.
+The status and scan chains cross from one instance to the next with no wire between them, from
+registers of the upper instance into registers of the lower one. The port budgets alone would
+let each end take 3.34 ns inside its block, which leaves only 0.26 ns of the period for skew
+between the two ``clk`` pins. The real crossing is much shorter, so we time it flat and take the
+skew from that.
+
+``make seam`` stacks two instances of the views as the column places them and times them in
+OpenSTA from the routed netlist, each instance with its own extraction. Every mode is timed at
+the slow, typical and fast corners, one corner to a session, with the mode's case analysis and
+uncertainties and 5% on-chip variation. Each instance has a clock port of its own, and the skew
+is the arrival at the lower instance's ``clk`` pin less the arrival at the upper one's. The
+crossings are the 12 status bits that the lower instance reads and the 8 scan bits. The
+tolerated skew follows from their slacks at zero skew. It was confirmed by applying it in each
+direction, where every crossing met setup and hold in every mode at every corner, and 5 ps
+beyond it, where the binding crossing failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seam check on the release 1.1 build of commit 899313d
+   * - Lower ``clk`` later than the upper one, at most
+     - 0.615 ns, bound by hold at the fast corner through ``status_in[0]``
+   * - Lower ``clk`` earlier than the upper one, at most
+     - 2.471 ns, bound by setup at the slow corner in ``func`` through ``scan_in[7]``
+   * - Worst crossing at zero skew, setup
+     - 2.471 ns, ``u_point_table.g_read[3].word[49]`` to ``u_point_table.g_read[1].word[49]``
+   * - Worst crossing at zero skew, hold
+     - 0.616 ns, ``u_status.own[0]`` to ``u_status.chain[0]``
+   * - Kit's main DRC deck on the two stacked instances
+     - no marker in 590 rules, apart from 16 inside the kit's SRAM cells, which sign-off takes as
+       black boxes
+   * - Pins at the seam, abstract and layout
+     - 24 of 24 south pins meet their north partners over the full pin width
+
+The chip's clock tree must keep the ``clk`` pin of each instance within these bounds of the
+``clk`` pin of the instance above it. The run record "Seam check on release 1.1" gives the
+paths and the reports. Note the following about the figures:
+
+* The early bound comes from a scan bit timed at the functional period, because OpenSTA keeps
+  the checks of a scan input while ``scan_en`` is 0. The status chain alone would allow 3.105 ns.
+* OpenSTA joins the two extractions at each seam net with the upper instance's wire only and
+  counts the lower instance's load pins by their capacitance. This leaves out at most 6 fF of the
+  lower instance's wire against 100 to 200 fF of the upper one's, so each crossing arrives
+  slightly early. The hold bound errs on the safe side and the setup bound on the other.
+* Hold at the fast corner binds, and the chip must still time the crossing for hold with the
+  models in place once its tree is built.
 
 Reset and test mode
 -------------------
@@ -321,7 +362,8 @@ obstruction or shape of the GDS top cell lies in the notch. It does not cover:
   covers on the database by their placed boxes,
 * whether the chip's router can reach each pin from outside the block, which only a chip run
   shows,
-* the abutment of two instances, which no DRC or LVS run has seen yet,
+* the abutment of two instances, which ``make seam`` checks on a stacked pair (see Clock), though
+  no LVS run has seen it,
 * antenna figures, which the abstract does not carry. Each input has a diode at its first gate
   instead.
 
@@ -332,8 +374,8 @@ Known limits
   rebuilt with the same layout (``runs/release_1_1.rst``).
 * A stricter copy of the kit's antenna deck marks one net beside the pins of cell buffer 1's
   SRAM at a cumulative ratio of 209.9 against 200; the kit's deck passes it.
-* No chip-level run has placed four instances, so abutment, the notch and the supply hook-up are
-  checked on one instance only.
+* No chip-level run has placed four instances. The abutment is checked on two stacked instances
+  (see Clock), and the notch and the supply hook-up on one instance only.
 * The abstract's ``SIZE`` is the bounding box, and tools that ignore the overlap layer see the
   notch as taken.
 * The IR-drop figure assumes that every TopMetal1 stripe is fed.
