@@ -76,12 +76,16 @@ seam: $(foreach view,sittang_demap.gds sittang_demap.lef sittang_demap.v pin_ord
 # of what the command does not measure. Each step runs even if an earlier one fails, and the
 # target fails if any did. SIGNOFF_FLAGS=--record writes runs/signoff.csv. The power of the
 # rotated 256-QAM run is judged against its own goal by a second configuration, with the bench
-# and placement checks that give the figures of the other goals.
+# and placement checks that give the figures of the other goals. The seam check reads only the
+# views, so it runs beside the two sign-off runs and its log is printed after them.
 signoff: $(FLOW_DIR)/6_final.gds views
 	status=0; \
+	mkdir -p $(SEAM_DIR); \
+	$(MAKE) seam > $(SEAM_DIR)/seam.log 2>&1 & seam=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/sittang_demap_rotated.toml --only bench,placement,power,goals --out build/signoff/rotated || status=1; \
-	$(MAKE) seam || status=1; \
+	wait $$seam || status=1; \
+	cat $(SEAM_DIR)/seam.log; \
 	$(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/6_final.odb || status=1; \
 	$(PYTHON) scripts/x_after_reset.py || status=1; \
 	$(MAKE) check-floorplan || status=1; \
