@@ -795,6 +795,13 @@ function was cut to meet one. The scan netlist is the synthesized netlist as the
 floorplan stage counts it, with ABC's buffers removed, one tie cell for every
 tied pin and every flop replaced by its scan version.
 
+Release 1.2 adds 768 spare cells on the base layers for metal-only changes, which the RTL does
+not hold and no count above includes. They are 576 gates (inverters, NAND2, NOR2, AOI21,
+OAI21, XOR2, 2:1 muxes, buffers and 48 reset flops), 1.45% of the 39,712 logic cells, and the
+192 tie cells that hold their inputs, 8,534.9 um2 in all. The placement stage adds them after
+global placement (``flow/spares.tcl``), and their names begin with ``spare_``. The utilization
+over the L core counts them, 56.88% placed in run route-9 against 56.42% without them.
+
 Two other counts of the same RTL appear in the sign-off reports. Both come from
 the flat Yosys netlist that the flow's synthesis writes (``build/flow/1_synth.v``),
 before the floorplan stage. The figure ``synth_cells`` (50,142 for the RTL of

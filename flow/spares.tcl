@@ -102,6 +102,8 @@ foreach anchor $anchors {
     lappend cells $tie
   }
 
+  # global_connect passes over dont_touch cells, so the supplies are joined first.
+  global_connect
   foreach cell $cells {
     if {[[$cell getMaster] isSequential]} continue
     $cell setDoNotTouch 1
