@@ -121,7 +121,9 @@ so a fix cuts an input from its tie net and reconnects it in metal. Outputs stay
 flops have clock, data and reset tied low, so they sit in reset, join neither the clock tree nor
 a scan chain and draw no clock power. Gates and tie cells are ``dont_touch``, which keeps repair
 off them. The flops are not, because a ``dont_touch`` flop stops the tree builder, and with a
-tied clock they have no path to repair. The register loops of the tree, ECO and clock checks
+tied clock they have no path to repair. ``global_connect`` passes over ``dont_touch`` cells, so
+the script joins the supplies before it sets the flag. Run route-9d, which set it first, left
+1,440 supply pins of the spares on no net, and sign-off's grid check failed on them. The register loops of the tree, ECO and clock checks
 take only the clock pins that a clock reaches (``all_registers -clock``), since a tied clock pin
 has no arrival. ``make check-floorplan`` fails when the block has no spare, when a spare lies in
 the first 20 um inside the die edge or in an SRAM halo, or when a spare input is not on a spare
@@ -308,8 +310,8 @@ the pass runs, inside an incremental global route:
 
 #. up to three rounds in which the driver of each slew or capacitance miss goes up one drive
    strength of its own function,
-#. ``repair_timing`` for setup with sizing and pin swaps only (functional pass), then for hold,
-   each with a 0.03 ns margin,
+#. ``repair_timing`` for setup with sizing and pin swaps only (functional pass, with a margin of
+   0.1 ns), then for hold (0.03 ns),
 #. detailed placement of the new and resized cells,
 #. removal of the wires of every net that gained or lost a pin or whose cells moved or changed
    size, then the end of the incremental global route,
@@ -322,7 +324,14 @@ re-extracted block then missed setup by 0.42 ns in the functional mode (run rout
 Hold buffers are still added, because they stand beside their loads on short nets.
 
 The repaired database is extracted again in the same session, and the log gives the slack and
-the misses that remain.
+the misses that remain. A pass that still misses runs a second round, in a session of its own
+on its own database and extraction. The setup repair of the first round times the nets that the
+pass is about to reroute (clock splits, hold buffers, resized cells) on their old wires. In run
+route-9 that left the transform's read pointer into ``queue_done`` at +0.031 ns before the
+reroute and -0.040 ns after it, and with 0.07 ns more margin at +0.050 and -0.027 ns, because a
+NOR at its largest size drives a wire round point-table bank 2. Sized again on the new
+extraction, the path reached +0.103 ns, and after the second round's reroute +0.087 ns
+(``runs/route9.rst``).
 
 A rerouting ECO also removes the wires of every net with a non-default rule, the 71 nets of
 the clock trunk, and routes them again from their guides under ``CLOCK_TRUNK``. The detailed

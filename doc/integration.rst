@@ -6,10 +6,11 @@ one supply pair. The chip places four instances in one column, one per RF channe
 time deinterleavers to the west and the LDPC decoders to the east. These notes give what the
 chip must do so that the instances work as the specification says.
 
-Figures marked route-8 come from the signed-off database of release 1.1, run route-8 and the
-release run of commit 899313d, and its views as ``make views`` writes them. Figures marked
-route-7 belong to release 1.0 and are kept for comparison, and the pin table keeps the places
-of route-5 and route-7, which release 1.1 did not move.
+Figures marked route-9 come from the database of release 1.2, run route-9d, which the release
+run of commit b8fe311 rebuilt (``runs/release_1_2.rst``), and its views as ``make views`` writes
+them. Figures marked route-8 and route-7 belong to releases 1.1 and 1.0 and are kept for
+comparison, and the pin table keeps the places of route-5 and route-7, which later releases did
+not move. The spare cells of release 1.2 change nothing at the block's edge.
 
 Placement and abutment
 ----------------------
@@ -95,22 +96,27 @@ timing with the models is exact once the tree is built.
      - Limit
      - Route-7
      - Route-8
+     - Route-9
    * - Insertion delay, latest register or SRAM, slow corner
      - 2.7 ns
      - 2.230 ns (``make check-clock``)
      - 2.449 ns (``make check-clock``)
+     - 2.475 ns (``make check-clock``)
    * - Register latency, slow corner
      -
      - 1.545 to 2.230 ns, mean 1.750 ns
      - 1.892 to 2.449 ns, mean 2.123 ns
+     - 1.893 to 2.475 ns, mean 2.137 ns
    * - Mean latency as sign-off measures it, slow, typical, fast
      -
      - 1.666, 1.085, 0.758 ns
      - 2.022, 1.269, 0.850 ns
+     - 2.035, 1.276, 0.852 ns
    * - Spread of the registers at ports, slow corner
      - 0.5 ns
      - 0.268 ns
      - 0.328 ns
+     - 0.348 ns
 
 The status and scan chains cross from one instance to the next with no wire between them, from
 registers of the upper instance into registers of the lower one. The port budgets alone would
@@ -132,20 +138,27 @@ beyond it, where the binding crossing failed.
    :header-rows: 1
 
    * - Figure
-     - Seam check on the release 1.1 build of commit 899313d
+     - Release 1.2, run route-9d
+     - Release 1.1, build of commit 899313d
    * - Lower ``clk`` later than the upper one, at most
-     - 0.615 ns, bound by hold at the fast corner through ``status_in[0]``
+     - **0.646 ns**, bound by hold at the fast corner through ``status_in[0]``
+     - 0.615 ns, the same bound
    * - Lower ``clk`` earlier than the upper one, at most
-     - 2.471 ns, bound by setup at the slow corner in ``func`` through ``scan_in[7]``
+     - **2.663 ns**, bound by setup at the slow corner in ``func`` through ``scan_in[7]``
+     - 2.471 ns, the same bound
    * - Worst crossing at zero skew, setup
-     - 2.471 ns, ``u_point_table.g_read[3].word[49]`` to ``u_point_table.g_read[1].word[49]``
+     - 2.664 ns, ``u_point_table.g_read[3].word[49]`` to ``u_point_table.g_read[1].word[49]``
+     - 2.471 ns, the same path
    * - Worst crossing at zero skew, hold
-     - 0.616 ns, ``u_status.own[0]`` to ``u_status.chain[0]``
+     - 0.647 ns, ``u_status.own[0]`` to ``u_status.chain[0]``
+     - 0.616 ns, the same path
    * - Kit's main DRC deck on the two stacked instances
      - no marker in 590 rules, apart from 16 inside the kit's SRAM cells, which sign-off takes as
        black boxes
+     - the same
    * - Pins at the seam, abstract and layout
      - 24 of 24 south pins meet their north partners over the full pin width
+     - the same
 
 The chip's clock tree must keep the ``clk`` pin of each instance within these bounds of the
 ``clk`` pin of the instance above it. The run record "Seam check on release 1.1" gives the
@@ -370,10 +383,11 @@ obstruction or shape of the GDS top cell lies in the notch. It does not cover:
 Known limits
 ------------
 
-* The views in ``views/`` are those of run route-8, which the release 1.1 run of commit 899313d
-  rebuilt with the same layout (``runs/release_1_1.rst``).
-* A stricter copy of the kit's antenna deck marks one net beside the pins of cell buffer 1's
-  SRAM at a cumulative ratio of 209.9 against 200; the kit's deck passes it.
+* The views in ``views/`` are those of run route-9d, which the release 1.2 run of commit b8fe311
+  rebuilt (``runs/release_1_2.rst``).
+* The stricter copy of the kit's antenna deck from the sign-off command's notes found no marker on
+  route-9's layout. On release 1.1 it marked one net beside the pins of cell buffer 1's SRAM at a
+  cumulative ratio of 209.9 against 200.
 * No chip-level run has placed four instances. The abutment is checked on two stacked instances
   (see Clock), and the notch and the supply hook-up on one instance only.
 * The abstract's ``SIZE`` is the bounding box, and tools that ignore the overlap layer see the

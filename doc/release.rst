@@ -1,6 +1,99 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 makes the block ready for the chip: a late fix can be made in metal alone, two
+instances stacked by abutment are checked at their seam, and the surviving mutants have a test
+or a written argument. The outline, notch, pins, macro places, clock and every target are those
+of release 1.1, and so is the RTL, cycle for cycle.
+
+What changed
+~~~~~~~~~~~~
+
+* 48 clusters of spare cells on the base layers: 576 gates (96 inverters, 96 NAND2, 96 NOR2,
+  48 each of AOI21, OAI21, XOR2, 2:1 mux, buffer and reset flop) and 192 tie cells, 8,534.9 um2.
+  ``doc/backend.rst`` gives the reasons for the mix, how the clusters follow the logic, and the
+  procedure of a metal-only change with its ``[frozen]`` sign-off table. ``make find-spares``
+  lists the free spares nearest to an instance. No metal-only change has been made.
+* ``make seam`` checks two instances stacked at the 1,168.02 um pitch: the kit's main DRC deck on
+  the joined layout, the 24 seam pins, and flat timing of the status and scan crossings at every
+  corner and mode, with the clk skew that they tolerate. ``make signoff`` runs it, and a planted
+  fault (a north pin one track off) fails it.
+* Antenna repair aims 10% below the rule, because the router's check leaves out an SRAM's own
+  metal behind its input pins. The stricter antenna deck now finds no marker.
+* An ECO pass that still misses after its reroute runs a second round on its own extraction.
+* The bench plays case ``reload_sweep`` in its ``config_order`` run (survivor 19), and
+  ``doc/verification.rst`` gives the argument for survivor 96.
+* New: ``runs/route9.rst``, ``runs/seam_release_1_1.rst``, ``runs/mutants_release_1_2.rst``,
+  ``runs/release_1_2.rst``. The three Liberty models are rebuilt, and the LEF is unchanged.
+
+Commit
+~~~~~~
+
+The release commit is b8fe311, with the design, constraints and flow of this release and the
+views and recorded figures of run route-9d. The release run's record comes in the commits after
+it, which change no built file.
+
+Verdict
+~~~~~~~
+
+A fresh build of b8fe311 from an empty build folder gives **SIGNOFF PASS** through ``make
+signoff``: 32 passed with the lock compared, record 16 of 16, the rotated 256-QAM goals 4 of 4,
+the seam check and every own check passed (flow 3,308 s, sign-off and checks 1,801 s).
+``signoff run --release`` on the same build passes too: 32 passed, all ten planted faults
+caught, record 16 of 16, in 1,099 s. Nothing is open in ``signoff/pending``. The run record is
+``runs/release_1_2.rst``.
+
+Figures
+~~~~~~~
+
+From the release run (ns unless named):
+
+* Setup: func +0.087 / +1.612 / +2.404 at the slow, typical and fast corners, shift +20.313,
+  capture +15.263 at the slow corner. Hold: +0.170 / +0.086 / +0.036 in every mode.
+* Power at the typical corner: 43.906 mW on the sign-off workload (clock network 11.825,
+  registers 18.991, combinational 8.112, SRAMs 4.978) and 45.283 mW on the rotated 256-QAM run,
+  against the goals of 58.7 and 55.91 mW.
+* Static IR drop 0.092% (1.11 mV) on the worse rail. DRC of the main deck clean (590 rules),
+  LVS clean (11 of 11), router and antenna checks clean, 0 of 48,428 signal nets open. The
+  stricter antenna deck finds no marker.
+* Insertion delay 2.475 ns and port-register spread 0.348 ns at the slow corner. Worst
+  clock-pin slew 146.4 ps at the typical corner, against 150.
+* 40,624 cells and 5,783 flops in the scan netlist, and 768 spare cells (576 gates and 192
+  ties, 8,534.9 um2) apart; 49,179 placed cells with 773,889 um2 of cell area, 56.88% of the L
+  core; 2,503,440 um of signal wire.
+* Seam: no DRC marker on two stacked instances, 24 of 24 seam pins, worst crossing +2.664 ns
+  setup (func, slow) and +0.647 ns hold (fast); the lower ``clk`` may be 0.646 ns late or
+  2.663 ns early.
+* Mutants 29 of 30 and 18 of 20 caught, survivors 19, 96 and 110; lines 99.497% and branches
+  98.771% covered.
+
+Known limits
+~~~~~~~~~~~~
+
+* The block has 40,624 cells of its own against the estimate of about 31,000, at the lowest
+  LANES setting. The 768 spares come on top.
+* Mutants 19 and 96 survive. No test written from the specification can see 19, which moves
+  cycles that the specification leaves open, and 96 changes no output. The tool leaves both
+  undecided.
+* The seam check covers two instances, which is every seam of the column, but no run has placed
+  four, and no LVS ran on the stacked layout. OpenSTA leaves out the lower instance's own wire on
+  each seam net (at most 6 fF).
+* The flow holds the clock-pin slew limit of the typical corner by a limit at the slow corner,
+  and the insertion delay and port-register spread by sizing in the ECO. The slow-corner bound
+  is loose on long leaf wires: one leaf net crosses point-table bank 2, and its worst pin reads
+  146.4 ps at the typical corner against the limit of 150 (108.5 ps in release 1.1).
+* The kit's density rules were not run.
+
+Building release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 stays buildable from its own commit: clone the repository, check out 899313d, and run
+``make signoff`` in that checkout with an empty build folder. Its flow, views and sign-off
+configuration are those of that commit, without spares or the seam check.
+
 Release 1.1
 -----------
 

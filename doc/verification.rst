@@ -155,30 +155,42 @@ check passes as before.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 25 25 25 25
 
    * - Figure
      - Bench of release 1.1 (commit 27f3ba1)
      - With ``reload_sweep`` (commit d1cb5d9)
+     - Release run of commit b8fe311
    * - ``all`` draw caught
      - 28 of 30, 2 more proved equivalent
      - 28 of 30, 2 more proved equivalent
+     - 29 of 30, 3 more proved equivalent
    * - ``control`` draw caught
+     - 18 of 20, 2 more proved equivalent, 99 set aside
      - 18 of 20, 2 more proved equivalent, 99 set aside
      - 18 of 20, 2 more proved equivalent, 99 set aside
    * - Survivors
      - 19, 21, 96, 110
      - 19, 21, 96, 110
+     - 19, 96, 110 (21 proved equivalent)
    * - Lines covered
      - 99.497 % (990 of 995)
      - 99.497 % (990 of 995)
+     - 99.497 %
    * - Branches covered
      - 98.771 % (402 of 407)
      - 98.771 % (402 of 407)
+     - 98.771 %
 
-Both columns come from ``signoff run signoff/sittang_demap.toml --only
+The first two columns come from ``signoff run signoff/sittang_demap.toml --only
 lock,design,bench,mutants,coverage`` on the commit named, each with its own
-output folder. The tool fixes the draws, and they were the same in both runs.
+output folder, and the third from the whole sign-off run of the release build
+(``runs/release_1_2.rst``); ``signoff run --release`` on the same build gave the
+same figures. The tool fixes the draws: they were the same in the first two
+runs, and the release run's draw is mutant for mutant that of the CI run of the
+same commit. Whether it proves a mutant equivalent within its time limits
+varies: in the three runs of b8fe311 (CI, ``make signoff`` and ``--release``)
+it proved 21 equivalent, which the development runs had left as a survivor.
 The two survivors of release 1.0 below are number 21 of the ``all`` draw and
 110 of ``control``.
 

@@ -119,3 +119,5 @@ were joined. ``flow/spares.tcl`` now joins the supplies before it sets ``dont_to
 placement of the same database had no open supply pin. The supply pins take no part in
 placement or signal routing, so the release run, from an empty build folder with this fix, is
 expected to repeat route-9d's figures.
+It did: the release run of b8fe311 (``runs/release_1_2.rst``) passed the whole sign-off, grid and
+ir included, with all 16 recorded figures equal to route-9d's.

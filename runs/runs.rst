@@ -189,3 +189,63 @@ figures use ideal clocks and estimated wires. Area is the placed standard-cell a
      - 0 (router), 0 (deck), 0 (extra rules)
      - 765,258
      - ``release_1_1.rst``
+   * - seam-1.1
+     - 899313d build, checks of 3ceea2d
+     - ``make seam`` on release 1.1's views: stacked DRC no marker outside the kit's SRAMs, 24 of 24 seam pins, crossings tolerate 0.615 ns late and 2.471 ns early
+     - +2.471 (seam, func slow)
+     - 0
+     - +0.616 (seam, fast)
+     - not run
+     - 0 (kit deck, stack)
+     - 765,258
+     - ``seam_release_1_1.rst``
+   * - route-9a
+     - 74a9b82
+     - placement with spares; scan shift FAIL (a tie net named like its tie cell), stopped in detailed routing
+     - +0.117 (placement)
+     - 0
+     - +0.053
+     - 0
+     - not run
+     - not measured
+     - ``route9.rst``
+   * - route-9b
+     - be5907c
+     - ECO, functional pass left -0.040 ns (``u_transform.queue_done[0]``)
+     - -0.040
+     - -0.040
+     - +0.036
+     - 0
+     - 0 (router)
+     - not measured
+     - ``route9.rst``
+   * - route-9c
+     - c5e195b
+     - ECO with 0.07 ns more margin, functional pass left -0.027 ns on the same path
+     - -0.027
+     - -0.027
+     - +0.036
+     - 0
+     - 0 (router)
+     - not measured
+     - ``route9.rst``
+   * - route-9d
+     - b314582, second ECO round by hand
+     - recorded checks pass (+0.087 ns, 43.906 mW); whole sign-off FAIL: grid and ir (spare supplies on no net)
+     - +0.087
+     - 0
+     - +0.036
+     - 0
+     - 0 (router), 0 (deck)
+     - 773,889
+     - ``route9.rst``
+   * - release-1.2
+     - b8fe311
+     - sign-off from a fresh clone, SIGNOFF PASS; ``--release`` PASS (32 passed, faults 10 of 10, record 16 of 16); seam passes
+     - +0.087
+     - 0
+     - +0.036
+     - 0
+     - 0 (router), 0 (deck), 0 (extra rules)
+     - 773,889
+     - ``release_1_2.rst``
