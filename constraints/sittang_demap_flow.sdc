@@ -18,3 +18,7 @@ source constraints/test_ports.sdc
 # launching edge, as in capture.
 set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode rst_n}]
 set_multicycle_path -hold 3 -from [get_ports {scan_en test_mode rst_n}]
+
+# The synchronizer's first stage samples rst_n in operation too, so that one path keeps its cycle.
+set_multicycle_path -setup 1 -from [get_ports rst_n] -to [get_cells {u_reset_sync.stage[0]*}]
+set_multicycle_path -hold 0 -from [get_ports rst_n] -to [get_cells {u_reset_sync.stage[0]*}]

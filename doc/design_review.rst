@@ -362,3 +362,83 @@ The reading also worked these cases without finding a fault:
 Not covered by the reading: timing of the new enables on a database with a clock tree, which
 the flow run judges, and the effect of the gates on stuck-at coverage, which no tool here
 measures.
+
+Reset at clock edges (release 1.3)
+----------------------------------
+
+Release 1.2 passed the assertion of ``rst_n`` straight to the reset pins, so a reset of one
+instance changed ``s_axis_tready``, ``m_axis_tvalid`` and the head register between clock edges,
+into neighbours that keep running. DR6 had mended this for ``status_out`` alone. In release 1.3
+the synchronizer samples the assertion as well, and the port registers clear synchronously from
+it. That change was read against the requirements and the rewritten Reset sections before its
+layout run, with the changed RTL and the placed database of the first attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RS1
+     - With the port clear taken from stage 1 alone, a pulse that one edge samples low clears
+       the port registers at edge 3 and releases them at edge 4. The core registers clear
+       asynchronously just after edge 3, and at edge 4 the port registers load from core logic
+       that is still settling on paths that no mode times (OpenSTA leaves the reset pins'
+       clear arcs off). On the placed database 75 of 82 port register inputs settled after
+       edge 4 at the slow corner, so the reload flag could stay set after the reset.
+     - high
+     - The port clear is stage 1 and stage 2 together, so it also holds through the edge after
+       the core reset asserts, and it must force each port register's input to 0 in the last
+       gate ahead of it, so that a settling core signal cannot pass. ``s_axis_tready`` now
+       rises at edge 4 after the rise.
+     - ``scripts/check_port_clear.py`` on the synthesized and routed netlists (fault
+       ``clear_bypass``); bench run ``test=reset``
+   * - RS2
+     - A reset drops ``m_axis_tvalid`` before its beat is taken, against the AXI4-Stream rule
+       that the interface states, and the decoder sees its block end without a block-end beat.
+     - medium
+     - Reset is stated as the one exception, and the integration notes say that the
+       controller must discard that block at the decoder.
+     - ``doc/interface.rst`` (Reset), ``doc/integration.rst``
+   * - RS3
+     - The flow's multicycle on ``rst_n`` also covered the new functional path into the
+       synchronizer's first stage, with a reason that no longer held.
+     - low
+     - That path keeps one cycle in the flow SDC, with its own comment.
+     - ``constraints/sittang_demap_flow.sdc``; sign-off ``func``
+   * - RS4
+     - The integration notes said the reset takes effect at the third edge that sees
+       ``rst_n`` low, which a pulse sampled at one edge never has.
+     - low
+     - Edges are counted from the first that samples ``rst_n`` low.
+     - ``doc/integration.rst``
+   * - RS5
+     - "Every other register clears" left out the pass-through status flops and the
+       synchronizer, and "no output changes between edges" left out ``scan_out``.
+     - low
+     - Both exceptions are named.
+     - ``doc/interface.rst`` (Reset)
+   * - RS6
+     - The Status section had the configuration error from a register word change with lock,
+       but it appears one cycle after its word.
+     - low
+     - The Status section gives that latency.
+     - ``doc/interface.rst`` (Status)
+   * - RS7
+     - At power-up the port registers have no reset in functional mode, so a neighbour out of
+       reset could complete a transfer before the block's reset has acted.
+     - low
+     - The integration notes ask for the clock to run and the neighbours to wait for edge 3.
+     - ``doc/integration.rst``
+
+The reading also worked these cases without a fault: metastability in the first stage, which
+both the port clear and the core reset see only through stage 1; no transfer at any edge while
+the core is in reset, for any pulse pattern; a long reset, with recovery met; a beat offered at
+release; a pulse that no edge samples; a stalled output and a full input queue; the head
+register's clock gate, whose enable opens with the clear; test mode; lock and the reload flag at
+one ``COMMIT``; the crossing check; the status error latency; the four-state reset check and its
+planted fault; and the scan chains. Not covered: routed and extracted timing, a simulation with
+cell delays, and the synchronizer's MTBF.

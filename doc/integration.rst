@@ -32,8 +32,8 @@ y = 412.02 um in the block's own coordinates.
   instance, ``status_out`` goes to the demodulator controller and ``scan_out`` to the chip's
   scan outputs. ``status_in`` of the top instance never reaches the controller, because each
   instance drops the top four bits, and it should be tied to 0.
-* The eight scan chains of the four instances join into eight chains of 2,668 or 2,672 flops
-  (667 or 668 per instance).
+* The eight scan chains of the four instances join into eight chains of 2,892 flops (723 per
+  instance).
 
 Notch
 ~~~~~
@@ -176,12 +176,26 @@ paths and the reports. Note the following about the figures:
 Reset and test mode
 -------------------
 
-* ``rst_n`` is active low and may assert at any time, without a clock. The block releases it
-  through its own two-stage synchronizer, so the chip needs no synchronizer of its own and may
-  reset each instance alone.
-* While an instance is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low and its own
-  four status bits are 0. The twelve status bits passing through keep running, so a reset of
-  one instance does not disturb the chain.
+* ``rst_n`` is active low and may change at any time. The block samples it through its own
+  two-stage synchronizer, so the chip needs no synchronizer of its own and may reset each
+  instance alone. The reset needs ``clk`` running and takes effect at the third rising edge,
+  counted from the first that samples ``rst_n`` low. Hold ``rst_n`` low for at least two clock
+  cycles so that an edge samples it.
+* At that third edge ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser``
+  and the own four status bits clear together, from registers on ``clk``, and the core
+  registers clear just after it. These outputs change only in step with ``clk`` and within the
+  port budgets, so the neighbours that keep running sample them safely. Neither port completes
+  a transfer while the block is in reset. ``s_axis_tready`` rises at the fourth edge after
+  ``rst_n`` rises. The twelve status bits passing through keep running, so a reset of one
+  instance does not disturb the chain. ``scan_out`` follows the last flop of each chain, which
+  may clear between edges, and is read only in the test modes.
+* A reset cuts the output block in progress short. ``m_axis_tvalid`` falls without a
+  handshake, no beat with block end set follows, and the cells of that block that arrive after
+  the reset are dropped as framing errors. The chip's controller must discard that block at the
+  LDPC decoder, and the time deinterleaver must resume at a block start.
+* At power-up, start ``clk`` before any reset is released and keep ``rst_n`` low until the clock
+  has run three cycles. Until then the outputs are undefined, so the neighbours must stay in
+  reset or ignore them until edge 3 of this block.
 * In operation ``scan_en`` and ``test_mode`` must be 0 and stay there. The functional mode is
   timed only with both at 0.
 * For scan shift, ``scan_en``, ``test_mode`` and ``rst_n`` are held at 1 and the clock runs at

@@ -25,8 +25,8 @@ Ports
    * - ``rst_n``
      - in
      - 1
-     - Reset, active low, asserted asynchronously and released through a
-       two-flop synchronizer.
+     - Reset, active low, sampled by a two-flop synchronizer. The block
+       enters and leaves reset at edges of ``clk`` (see Reset).
    * - ``s_axis_tdata``
      - in
      - 32
@@ -106,11 +106,11 @@ Input beats
      - Packet type. 0 cell, 1 configuration register write, 2 point-table
        word, 3 reserved.
    * - ``[2]``
-     - Block start (cells only)
+     - Block start (cells only, ignored for other packet types)
    * - ``[3]``
-     - Block end (cells only)
+     - Block end (cells only, ignored for other packet types)
    * - ``[7:4]``
-     - PLP index (cells only)
+     - PLP index (cells only, ignored for other packet types)
 
 A cell carries I in ``tdata[11:0]`` and Q in ``tdata[23:12]``, both two's
 complement, and the CSI weight in ``tdata[31:24]``, unsigned. A configuration
@@ -156,7 +156,8 @@ Configuration registers
      - ``COMMIT``
      - none
      - 
-     - the inactive set, ``MODE_NEXT`` and ``COEF_NEXT`` become active
+     - the inactive set, ``MODE_NEXT`` and ``COEF_NEXT`` become active.
+       ``TABLE_PTR`` is unchanged.
 
 Data bits beyond the listed fields are ignored. The constellation codes are 0
 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM, 4 1024-NUC and 5 4096-NUC. Rotation (with
@@ -196,7 +197,8 @@ stalling the stream.
    * - Reserved packet type, inside or outside a block
      - Dropped, configuration error
    * - Cell while no constellation has been committed
-     - Discarded on the read side, no output and no error
+     - Discarded on the read side, no output, and no error other than a
+       framing event above
 
 The PLP index has no other use.
 
@@ -258,26 +260,83 @@ stacked instances fill the chain.
      - table reload pending
      - Set when a point-table word is written, cleared by the next ``COMMIT``
 
-Lock, the configuration error from registers and the reload flag change when
-the configuration word is applied on the read side of the cell buffer, in
-stream order with the symbols. The framing error and the error from a
-reserved packet type are set when the input beat is accepted.
+Lock and the reload flag change when the configuration word is applied on the
+read side of the cell buffer, in stream order with the symbols, so the
+``COMMIT`` that sets lock clears the reload flag in the same cycle. The
+configuration error from a register word appears one cycle later than a
+``COMMIT`` in its place in the stream would set lock. The framing error and the error from a
+reserved packet type are set when the input beat is accepted, and appear on
+``status_out`` in the third cycle after the cycle of the handshake.
 
 Reset
 -----
 
-While the synchronized reset is asserted, ``s_axis_tready`` and
-``m_axis_tvalid`` are low and ``own[3:0]`` is 0. The pass-through
-``status_out[15:4]`` keeps running through reset and always equals
-``status_in[11:0]`` of the previous cycle, so resetting one instance does not
-disturb the chain.
+In functional mode ``rst_n`` is an asynchronous input that the block samples at
+every rising edge of ``clk``, so a reset needs the clock running. A change of
+``rst_n`` close to an edge is sampled at that edge or the next one. The reset
+outputs (``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tdata``,
+``m_axis_tuser`` and ``own[3:0]``) are 0 after every rising edge at which
+``rst_n`` was sampled low two or three edges earlier, and the core registers
+are in reset from just after the first such edge to just after the last. A low
+pulse that no rising edge samples has no effect, and one that a single edge
+samples resets the block for one cycle.
+
+For a reset held low over several edges, with edges counted from the first that
+samples ``rst_n`` low and from the first that samples it high again, this gives
+the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - After ``rst_n`` falls
+     - After ``rst_n`` rises
+   * - 1 and 2
+     - The block runs on, and both ports can complete transfers.
+     - The reset outputs stay 0.
+   * - 3
+     - The reset outputs clear at this edge, and the core registers clear
+       just after it. An output beat taken at this edge is delivered. Input
+       beats taken at edges 1 to 3 are lost with the reset.
+     - The core registers are released just after this edge. The reset
+       outputs stay 0.
+   * - 4
+     - The reset outputs stay 0.
+     - ``s_axis_tready`` rises at this edge, so the first input beat can be
+       taken at edge 5.
+
+The core registers are all registers other than those of the reset outputs,
+the twelve pass-through status flops and the three flops of the reset
+synchronizer, which have no reset. In functional mode no output except
+``scan_out`` changes between edges of ``clk``, and with the clock stopped a
+change of ``rst_n`` changes no other output. ``scan_out`` follows the last flop
+of each chain, which can be a core register, and is read only in the test
+modes. At power-up the outputs are undefined until the third edge that samples
+``rst_n`` low.
+
+A reset is the one case in which ``m_axis_tvalid`` falls before its beat is
+taken. The block in progress then ends without a beat that has block end set,
+and the LLRs of its remaining cells are never sent.
+
+With ``test_mode`` at 1, ``rst_n`` is the reset of every register itself.
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tuser``
+clear as soon as it falls, without a clock, ``own[3:0]`` clears at the first
+rising edge while it is low, and ``s_axis_tready`` rises at the first rising
+edge after it rises. A test-mode pulse that no edge samples clears lock at the
+next edge and leaves the other own bits as they were.
+
+The pass-through ``status_out[15:4]`` keeps running through reset and always
+equals ``status_in[11:0]`` of the previous cycle, so resetting one instance does
+not disturb the chain.
 
 After reset every register has its reset value, the cell buffers and the output
 FIFO are empty, no block is open and no constellation is active. Both point
-table sets are then cleared to zero words, which takes 64 cycles, and the read
-side of the cell buffer handles no word before the clear is done. Beats offered
-from the first cycle after reset are accepted as far as the cell buffer has
-room and wait there. Reset in mid-traffic discards every buffered cell,
+table sets are then cleared to zero words, which takes 64 cycles from the
+release of the core registers, and the read side of the cell buffer handles no
+word before the clear is done. Beats offered from the cycle in which
+``s_axis_tready`` rises are accepted as far as the cell buffer has room and wait
+there. Reset in mid-traffic discards every buffered cell,
 configuration word and output beat.
 
 Where requests meet

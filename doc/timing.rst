@@ -48,15 +48,23 @@ What each mode times
 
 The case analysis is what separates the modes.
 
-* ``func`` times every functional path at 7.14 ns with the port budgets below. The reset
-  synchronizer drives every flop's reset, so recovery and removal are timed from its last
-  stage, and ``rst_n`` is timed only into the synchronizer. The SRAM read registers take the
-  SRAM outputs.
+* ``func`` times every functional path at 7.14 ns with the port budgets below. ``rst_n`` is
+  timed only into the reset synchronizer. Its last stage drives the reset pin of every core
+  register, so recovery and removal are timed from it, and the stage before it clears the port
+  registers through their data inputs. A reset therefore reaches the output ports only through
+  registers on ``clk`` and is timed against the port budgets like any other change. The port
+  registers' own reset pins are held released. The paths from the core reset through the core
+  registers into the port registers are timed in no mode, because OpenSTA leaves the clear
+  arcs of reset pins off. The clear holds the port registers through the edge after the core
+  reset asserts and forces each of their inputs in the last gate ahead of it
+  (``scripts/check_port_clear.py``), so those paths have two cycles. The SRAM read registers
+  take the SRAM outputs.
 * ``shift`` times the scan chains (scan input of every flop, ``scan_in`` and ``scan_out``) at
   40 ns. The clock gates are forced open and the reset stays released.
 * ``capture`` holds ``test_mode`` at 1 and times the capture cycle at 40 ns with 16 ns outside
   on every port. Three groups of paths exist only here: ``rst_n`` into the reset pin of every
-  flop through the synchronizer's bypass (recovery and removal), the SRAM read bypasses from
+  flop through the synchronizer's bypass (recovery and removal) and into the port registers'
+  clear, the SRAM read bypasses from
   the SRAM input registers into the read registers (``fetched = test_mode ? wr_word : ...``
   in the cell buffer, ``rd_data[b] = test_mode ? din : word`` in the point table), and
   ``scan_en`` into the scan enable of every flop and the test enable of every clock gate, which
@@ -64,8 +72,8 @@ The case analysis is what separates the modes.
   too, since ``scan_en`` is free.
 
 No mode times a change of ``test_mode``, which is static for a whole test session, or the SRAM
-outputs while ``test_mode`` is 1. The asynchronous assertion of ``rst_n`` in ``func`` is a
-reset crossing and is judged as one, not timed. The SRAM BIST pins are tied and carry no
+outputs while ``test_mode`` is 1. ``rst_n`` itself is asynchronous in ``func`` and is judged as
+a reset crossing into the synchronizer. The SRAM BIST pins are tied and carry no
 paths.
 
 Port budgets

@@ -13,8 +13,12 @@ In every run the bench checks the following at each clock edge:
 
 * every output beat, with its LLR count and block-end flag, against the case
 * ``status_out[15:4]`` against ``status_in[11:0]`` of the previous cycle
-* ``s_axis_tready`` and ``m_axis_tvalid`` low while ``rst_n`` is low and for
-  two edges after it rises, and the own status bits low one cycle later
+* ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser``
+  and the own status bits at 0 after every edge at which ``rst_n`` was sampled
+  low two or three edges earlier, and ``s_axis_tready`` high after the edge
+  that follows (edge 4 after the rise)
+* no output change except at a rising edge of ``clk`` (outside test mode)
+* the reload flag (own status bit 3) falling only in a cycle that shows lock
 * an output beat that is held stable until it is taken
 * the own status bits at the end of a case, where the case gives them
 
@@ -40,11 +44,13 @@ Runs
        from reset with a gap of its own before each reload
    * - ``+test=errors``
      - Case ``errors``, then directed cases from reset for each status bit and
-       framing event, rotated one-cell and three-cell blocks, and a set reload
-       behind a waiting symbol of that set
+       framing event, a commit right after a table word, rotated one-cell and
+       three-cell blocks, and a set reload behind a waiting symbol of that set
    * - ``+test=reset``
-     - Reset in the middle of traffic, with the next stream offered from the
-       first cycle after ``rst_n`` rises, then reset pulses in test mode
+     - Reset in the middle of traffic, held for five edges and for one, with
+       the next stream offered once the reset has acted and its first beat
+       taken in the first cycle after the reset ends, then reset pulses in
+       test mode, then a reset with the clock stopped
    * - ``+test=backpressure +seed=1``, ``+seed=2``
      - Cases ``modes`` and ``config_order`` with 30 % input gaps and
        ``m_axis_tready`` high in 60 % of the cycles
@@ -137,8 +143,21 @@ synchronizer is bypassed. We stream QPSK symbols, set ``test_mode``, and pull
 may follow. The pulse is placed at four consecutive cycles, because a pipeline
 stage holds a QPSK symbol only in every other cycle. A register without reset in
 the output path is caught this way, as it keeps its symbol over a pulse that
-sees no clock edge. In functional mode the synchronizer holds the reset for two
-edges, so such a register would be cleared from the stage before it.
+sees no clock edge. In functional mode the reset acts at a clock edge and lasts
+at least one cycle, so such a register would be cleared from the stage before
+it.
+
+The reset with the clock stopped leaves a block-end beat waiting at the output
+with every own status bit set and offers a block start at the input. ``rst_n``
+falls 3 ns after a rising edge and the clock stops for six periods, during
+which no output may change. With the clock running again the beat and the
+status must stay through edges 1 and 2 and clear at edge 3, and a QPSK block
+offered when ``s_axis_tready`` rises must have its first beat taken at edge 5
+after the rise and pass with lock as its only status bit, which it would not if
+the lost block start had left a block open. On the release 1.2 RTL this test
+failed at once (``s_axis_tready``, ``m_axis_tvalid`` and the beat changed with
+the clock stopped), as did the check of the reload flag in every run and the
+directed commit after a table word (own bits 0000, 1000, 0000, 0001).
 
 Surviving mutants
 -----------------

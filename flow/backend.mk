@@ -46,7 +46,7 @@ export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 CLOCK_INSERTION_LIMIT = 2.7
 PORT_SKEW_LIMIT = 0.5
 
-.PHONY: 4_cts 5_route 5_eco 6_final gds views check-clock check-pins worst-paths
+.PHONY: 4_cts 5_route 5_eco 6_final gds views check-clock check-reset-paths check-pins worst-paths
 
 4_cts: $(FLOW_DIR)/4_cts.odb
 5_route: $(FLOW_DIR)/5_route.odb
@@ -150,6 +150,10 @@ check-clock: $(FLOW_DIR)/6_final.odb $(FLOW_VIEWS)/sittang_demap_slow.lib
 	STAGE_INPUT=$< CHECK_SPEF=$(FLOW_VIEWS)/sittang_demap_slow.spef CHECK_SDC=constraints/sittang_demap_func.sdc \
 	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) PORT_SKEW_LIMIT=$(PORT_SKEW_LIMIT) \
 	  openroad -no_init -exit scripts/check_clock.tcl
+
+check-reset-paths: $(FLOW_DIR)/6_final.odb $(FLOW_VIEWS)/sittang_demap_slow.lib
+	STAGE_INPUT=$< CHECK_SPEF=$(FLOW_VIEWS)/sittang_demap_slow.spef CHECK_SDC=constraints/sittang_demap_func.sdc \
+	  openroad -no_init -exit scripts/check_reset_paths.tcl
 
 # The layout's layer numbers come from the kit's stream map.
 check-pins: $(FLOW_VIEWS)/sittang_demap.lef $(FLOW_VIEWS)/pin_order.cfg $(FLOW_VIEWS)/sittang_demap.gds

@@ -4,6 +4,8 @@ module demap_input
 (
   input  logic        clk,
   input  logic        rst_n,              // synchronized reset
+  input  logic        port_clear_n,       // synchronous clear of s_axis_tready
+  input  logic        port_reset_n,       // test mode only
   input  logic        scan_en,
 
   // CELL STREAM
@@ -153,11 +155,17 @@ module demap_input
   // READY
   // A beat taken now reaches the queue two edges later, so tready is raised only while the
   // queue has room for it and for the beat in the input register, even with no pop.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The clear has a gate of its own at the register input, so a core register that is still
+  // settling from its asynchronous reset cannot reach the port while the clear holds.
+  (* keep *) logic ready_next;
+
+  assign ready_next = ({1'b0, count_next} + {2'd0, s_axis_tready} + 3'd1) <= 3'(DEPTH);
+
+  always_ff @(posedge clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= ({1'b0, count_next} + {2'd0, s_axis_tready} + 3'd1) <= 3'(DEPTH);
+      s_axis_tready <= ready_next & port_clear_n;
     end
   end
 

@@ -4,6 +4,8 @@ module demap_output_fifo
 (
   input  logic                     clk,
   input  logic                     rst_n,          // synchronized reset
+  input  logic                     port_clear_n,   // synchronous clear of the head register
+  input  logic                     port_reset_n,   // test mode only
   input  logic                     scan_en,
   input  logic                     llr_valid,
   input  logic [NUM_LLR*LLR_W-1:0] llr_data,
@@ -84,38 +86,48 @@ module demap_output_fifo
   end
 
   // HEAD REGISTER
-  logic head_load;
-  logic head_clk;
+  // The clear has a gate of its own at each register input and at the gate enable, so a core
+  // register that is still settling from its asynchronous reset cannot reach the port while
+  // the clear holds.
+  (* keep *) logic              head_load;
+  (* keep *) logic              valid_next;
+  (* keep *) logic [BEAT_W-1:0] head_next;
+  logic                         head_clk;
 
-  // The data gate opens whenever a load is possible. m_axis_tready stays on the
-  // data side, because an input port must not reach a gate enable.
+  // The data gate opens whenever a load is possible. m_axis_tready stays on the data
+  // side, because an input port must not reach a gate enable.
   assign head_load = llr_valid | ~store_empty;
+  assign valid_next = head_free ? head_from_store | head_from_input : m_axis_tvalid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_comb begin
+    head_next = {m_axis_tuser, m_axis_tdata};
+    if (head_from_store) begin
+      head_next = stored[read_pointer];
+    end else if (head_from_input) begin
+      head_next = {llr_user, llr_data};
+    end
+  end
+
+  always_ff @(posedge clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
       m_axis_tvalid <= 1'b0;
-    end else if (head_free) begin
-      m_axis_tvalid <= head_from_store | head_from_input;
+    end else begin
+      m_axis_tvalid <= valid_next & port_clear_n;
     end
   end
 
   demap_clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (head_load),
+    .enable  (head_load | ~port_clear_n),
     .scan_en (scan_en),
     .gclk    (head_clk)
   );
 
-  always_ff @(posedge head_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      m_axis_tdata <= '0;
-      m_axis_tuser <= '0;
-    end else if (head_free) begin
-      if (head_from_store) begin
-        {m_axis_tuser, m_axis_tdata} <= stored[read_pointer];
-      end else if (head_from_input) begin
-        {m_axis_tuser, m_axis_tdata} <= {llr_user, llr_data};
-      end
+  always_ff @(posedge head_clk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
+      {m_axis_tuser, m_axis_tdata} <= '0;
+    end else begin
+      {m_axis_tuser, m_axis_tdata} <= head_next & {BEAT_W{port_clear_n}};
     end
   end
 

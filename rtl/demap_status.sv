@@ -1,7 +1,7 @@
 // Status chain stage that shifts the neighbours' bits up by four and adds this block's own bits.
 module demap_status (
   input  logic        clk,
-  input  logic        rst_n,              // synchronized reset, sampled synchronously here
+  input  logic        clear_n,            // synchronous clear of the own bits
   input  logic [11:0] status_in,
   input  logic        lock,
   input  logic        config_error,       // pulse
@@ -19,19 +19,18 @@ module demap_status (
     chain <= status_in;
   end
 
+  // The clear has a gate of its own at each register input, so a core register that is still
+  // settling from its asynchronous reset cannot reach the port while the clear holds.
+  (* keep *) logic [3:0] own_next;
+
+  // Lock sets with the commit pulse, in the same edge that clears the reload flag.
+  assign own_next[0] = lock | commit;
+  assign own_next[1] = own[1] | config_error;
+  assign own_next[2] = own[2] | framing_error;
+  assign own_next[3] = table_word | (own[3] & ~commit);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      own <= 4'd0;
-    end else begin
-      own[0] <= lock;
-      own[1] <= own[1] | config_error;
-      own[2] <= own[2] | framing_error;
-      if (table_word) begin
-        own[3] <= 1'b1;
-      end else if (commit) begin
-        own[3] <= 1'b0;
-      end
-    end
+    own <= own_next & {4{clear_n}};
   end
 
   assign status_out = {chain, own};

@@ -34,12 +34,16 @@ module sittang_demap
 
   // RESET
   logic rst_n_sync;
+  logic port_clear_n;
+  logic port_reset_n;
 
   demap_reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (rst_n_sync)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_sync   (rst_n_sync),
+    .port_clear_n (port_clear_n),
+    .port_reset_n (port_reset_n)
   );
 
   // INPUT AND PAIRING
@@ -57,6 +61,8 @@ module sittang_demap
   demap_input u_input (
     .clk           (clk),
     .rst_n         (rst_n_sync),
+    .port_clear_n  (port_clear_n),
+    .port_reset_n  (port_reset_n),
     .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
@@ -403,6 +409,8 @@ module sittang_demap
   demap_output_fifo u_output_fifo (
     .clk           (clk),
     .rst_n         (rst_n_sync),
+    .port_clear_n  (port_clear_n),
+    .port_reset_n  (port_reset_n),
     .scan_en       (scan_en),
     .llr_valid     (llr_valid),
     .llr_data      (llr_data),
@@ -418,7 +426,7 @@ module sittang_demap
   // Bits 15:12 of the chain belong to an instance four places up and end here.
   demap_status u_status (
     .clk           (clk),
-    .rst_n         (rst_n_sync),
+    .clear_n       (port_clear_n),
     .status_in     (status_in[11:0]),
     .lock          (lock),
     .config_error  (input_config_error | read_config_error),

@@ -53,8 +53,13 @@ module x_after_reset_tb;
   end
 
   // CHECK
-  // Checks start at the first falling edge, once the first rising edge has loaded the status register.
-  always @(posedge clk) checking <= 1'b1;
+  // The reset acts at the third rising edge that samples rst_n low, so checks start at the
+  // falling edge after it.
+  int edges = 0;
+  always @(posedge clk) begin
+    edges++;
+    if (edges == 3) checking <= 1'b1;
+  end
 
   always @(negedge clk) begin
     if (checking) begin

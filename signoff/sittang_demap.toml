@@ -51,13 +51,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "other"
 from = ["rst_n"]
 modes = ["capture"]
-reason = "test_mode selects rst_n itself as the reset of every flop, so the tester controls reset directly in capture; the synchronizer is not in the path"
+reason = "test_mode selects rst_n itself as the reset of every flop and the clear of the port registers, so the tester controls reset directly in capture; the synchronizer is not in the path"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous; it asserts directly and is released through the two-stage reset synchronizer"
+reason = "rst_n is asynchronous; the two-stage reset synchronizer samples it, so the block enters and leaves reset at clock edges"
 
 # STRUCTURE
 [[allow]]
@@ -98,6 +98,13 @@ says = "SEARCH PROOF FAIL"
 patch = "tests/faults/output_valid_reset.patch"
 command = "python3 scripts/x_after_reset.py"
 says = "x_after_reset: FAIL"
+
+[[fault]]
+name = "clear_bypass"
+build = "python3 tests/faults/clear_bypass.py build/flow/views/sittang_demap.v"
+command = "python3 scripts/check_port_clear.py build/flow/views/sittang_demap.v"
+says = "check_port_clear: FAIL"
+needs = ["build/flow/views/sittang_demap.v"]
 
 [[fault]]
 name = "split_spef_net"
@@ -147,6 +154,14 @@ name = "weak_clock_root"
 build = "openroad -no_init -exit tests/faults/weak_clock_root.tcl"
 command = "env STAGE_INPUT=build/flow/6_final.odb CHECK_SPEF=build/flow/views/sittang_demap_slow.spef CHECK_SDC=constraints/sittang_demap_func.sdc CLOCK_INSERTION_LIMIT=2.7 PORT_SKEW_LIMIT=0.5 FLOW_VARS=build/flow/orfs/objects/ihp-sg13g2/sittang_demap/base/vars.tcl openroad -no_init -exit scripts/check_clock.tcl"
 says = "FAIL: insertion delay"
+needs = ["build/flow/6_final.odb", "build/flow/views/sittang_demap_slow.spef"]
+release = true
+
+[[fault]]
+name = "heavy_spef"
+build = "python3 tests/faults/heavy_spef.py build/flow/views/sittang_demap_slow.spef"
+command = "env STAGE_INPUT=build/flow/6_final.odb CHECK_SPEF=build/flow/views/sittang_demap_slow.spef CHECK_SDC=constraints/sittang_demap_func.sdc FLOW_VARS=build/flow/orfs/objects/ihp-sg13g2/sittang_demap/base/vars.tcl openroad -no_init -exit scripts/check_reset_paths.tcl"
+says = "check_reset_paths: FAIL"
 needs = ["build/flow/6_final.odb", "build/flow/views/sittang_demap_slow.spef"]
 release = true
 

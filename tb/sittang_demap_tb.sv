@@ -122,6 +122,7 @@ module sittang_demap_tb;
   int unsigned first_out_cycle = 0;
   int unsigned last_out_cycle = 0;
   int unsigned last_in_cycle = 0;
+  int unsigned first_in_cycle = 0;
   int          stall_cycles = 0;
   int          hold_stall_cycles = 0;
 
@@ -133,10 +134,12 @@ module sittang_demap_tb;
   int          drain_min      [NUM_SEARCHES] = '{default: 0};
   int          drain_max      [NUM_SEARCHES] = '{default: 0};
 
-  // RESET WINDOW
-  int          high_edges = 0;
-  bit          reset_window = 0;
-  bit          reset_checks_on = 0;
+  // RESET TRACKING
+  logic [3:0]  reset_samples = 4'b1111;   // rst_n at the last four rising edges, newest in bit 0
+  bit          reset_active = 1'b0;       // functional reset holds the cycle after this edge
+  bit          reset_released = 1'b0;     // first cycle after a functional reset
+  bit          reset_seen = 1'b0;
+  int unsigned release_cycle = 0;
 
   // STREAM TRACKER
   logic [2:0]  track_mode_next = '0;
@@ -210,10 +213,16 @@ module sittang_demap_tb;
   endfunction
 
   // CLOCK
+  bit clock_running = 1'b1;    // when cleared, clk stops low after its high phase
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.14;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clock_running || clk)
+        clk = ~clk;
+    end
   end
 
   // INPUT DRIVE
@@ -233,48 +242,57 @@ module sittang_demap_tb;
   end
 
   // EDGE CHECKS
+  // The checks see the outputs as the previous edge left them, so the reset history is
+  // moved on only at the end of the block.
   logic [11:0] status_sampled = '0;
   logic        stalled_valid = 1'b0;
   logic [76:0] stalled_beat = '0;
-  bit          last_window = 1'b0;
+  logic [3:0]  own_previous = '0;
+  bit          own_previous_judged = 1'b0;
+  bit          judged;
+  realtime     last_rise = 0.0;
 
   always @(posedge clk) begin
+    last_rise = $realtime;
+    judged = reset_seen && !reset_active && !test_mode;
 
     // status pass-through, one cycle late
     if (cycle >= 2 && status_out[15:4] != status_sampled)
       report($sformatf("status_out[15:4] = %03h, status_in[11:0] one cycle earlier = %03h", status_out[15:4], status_sampled));
     status_sampled = status_in[11:0];
 
-    // reset window, while rst_n is low and for two edges after it rises
-    reset_window = !rst_n || high_edges <= 1;
-    if (reset_checks_on && reset_window) begin
-      if (s_axis_tready)
+    // functional reset, from edge 3 after rst_n falls through edge 3 after it rises
+    if (reset_active && !test_mode) begin
+      if (s_axis_tready !== 1'b0)
         report("s_axis_tready high during reset");
-      if (m_axis_tvalid)
+      if (m_axis_tvalid !== 1'b0)
         report("m_axis_tvalid high during reset");
+      if ({m_axis_tuser, m_axis_tdata} !== 77'd0)
+        report($sformatf("m_axis beat not cleared during reset: %s", beat_text({m_axis_tuser, m_axis_tdata})));
+      if (status_out[3:0] !== 4'd0)
+        report($sformatf("own status bits %04b during reset", status_out[3:0]));
     end
-    if (reset_checks_on && last_window && status_out[3:0] != 4'd0)
-      report($sformatf("own status bits %04b during reset", status_out[3:0]));
-    last_window = reset_window;
-    if (!rst_n)
-      high_edges = 0;
-    else if (high_edges < 1000)
-      high_edges++;
-    if (cycle == 2)
-      reset_checks_on = 1'b1;
+    if (reset_released && !test_mode && s_axis_tready !== 1'b1)
+      report("s_axis_tready low in the first cycle after reset");
+
+    // reload flag falls only with lock
+    if (judged && own_previous_judged && own_previous[3] && !status_out[3] && !status_out[0])
+      report($sformatf("own status bits %04b after %04b: the reload flag fell without lock", status_out[3:0], own_previous));
+    own_previous = status_out[3:0];
+    own_previous_judged = judged;
 
     // output stream rules
-    if (stalled_valid && rst_n && !reset_window) begin
+    if (stalled_valid && judged) begin
       if (!m_axis_tvalid)
         report("m_axis_tvalid fell before its handshake");
       else if ({m_axis_tuser, m_axis_tdata} != stalled_beat)
         report($sformatf("m_axis beat changed while stalled: %s, then %s", beat_text(stalled_beat), beat_text({m_axis_tuser, m_axis_tdata})));
     end
-    stalled_valid = m_axis_tvalid && !m_axis_tready && rst_n;
+    stalled_valid = m_axis_tvalid && !m_axis_tready && judged;
     stalled_beat = {m_axis_tuser, m_axis_tdata};
 
     // output beats against the case
-    if (m_axis_tvalid && m_axis_tready && !reset_window) begin
+    if (m_axis_tvalid && m_axis_tready && reset_seen && !reset_active) begin
       if (!checking || out_index >= out_total) begin
         report($sformatf("case %s: unexpected output beat %0d, %s", case_name, out_index, beat_text({m_axis_tuser, m_axis_tdata})));
       end
@@ -299,10 +317,33 @@ module sittang_demap_tb;
       default:      next_ready = 1'b1;
     endcase
 
+    // reset history
+    // The outputs after an edge are 0 when rst_n was sampled low two or three edges earlier,
+    // so a reset holds them from edge 3 after the fall through edge 3 after the rise.
+    reset_samples = {reset_samples[2:0], rst_n};
+    reset_released = reset_active && reset_samples[3:2] == 2'b11;
+    reset_active = reset_samples[3:2] != 2'b11;
+    if (reset_active)
+      reset_seen = 1'b1;
+    if (reset_released)
+      release_cycle = cycle;
+
     if (cycle >= MAX_CYCLES)
       abort($sformatf("watchdog: %0d cycles", cycle));
     cycle <= cycle + 1;
   end
+
+  // OUTPUTS BETWEEN EDGES
+  // Outside test mode every output comes from a register of clk, so a change at any other
+  // time is an error, including one caused by rst_n while the clock is stopped.
+  realtime mode_change = 0.0;
+
+  always @(test_mode)
+    mode_change = $realtime;
+
+  always @(s_axis_tready or m_axis_tvalid or m_axis_tdata or m_axis_tuser or status_out)
+    if (reset_seen && !test_mode && $realtime != last_rise && $realtime != mode_change)
+      report($sformatf("outputs changed %0.3f ns after the last rising edge of clk", $realtime - last_rise));
 
   task automatic check_latency(input int index);
     int search;
@@ -494,6 +535,8 @@ module sittang_demap_tb;
         if (waited > WAIT_CYCLES)
           abort($sformatf("case %s: input beat %0d not accepted for %0d cycles", case_name, in_index, waited));
       end while (!s_axis_tready);
+      if (in_index == 0)
+        first_in_cycle = cycle;
 
       if (measure)
         for (int rank = 0; rank < symbols; rank++) begin
@@ -542,19 +585,12 @@ module sittang_demap_tb;
   endtask
 
   // RESET
-  task automatic assert_reset();
-    rst_n = 1'b0;
-    #(period_ns * 0.2);
-    if (s_axis_tready)
-      report("s_axis_tready still high after rst_n fell");
-    if (m_axis_tvalid)
-      report("m_axis_tvalid still high after rst_n fell");
-  endtask
-
+  // The caller resumes at edge 2 after the rise, so its first beat is offered while
+  // s_axis_tready is still low and must be taken at edge 5, the first cycle after the reset.
   task automatic restart();
     @(posedge clk);
     #(period_ns * 0.3);
-    assert_reset();
+    rst_n = 1'b0;
     checking = 1'b0;
     repeat (4) @(posedge clk);
     #(period_ns * 0.4);
@@ -612,7 +648,7 @@ module sittang_demap_tb;
     add_beat(config_beat(REG_COMMIT, 28'd0));
   endtask
 
-  task automatic directed_run(input logic [3:0] own);
+  task automatic directed_stream(input logic [3:0] own);
     status_given = 1'b1;
     status_final = own;
     out_index = 0;
@@ -620,6 +656,10 @@ module sittang_demap_tb;
     track_restart();
     checking = 1'b1;
     drive_case();
+  endtask
+
+  task automatic directed_run(input logic [3:0] own);
+    directed_stream(own);
     finish_case();
     checking = 1'b0;
     restart();
@@ -685,6 +725,8 @@ module sittang_demap_tb;
     add_qpsk_set();
     add_beat(origin_point());
     directed_run(OWN_LOCK | OWN_PENDING);
+
+    run_commit_after_table_word();
 
     directed_start("directed: error before commit stays");
     add_beat(config_beat(4'd9, 28'd0));
@@ -774,6 +816,42 @@ module sittang_demap_tb;
     directed_run(OWN_LOCK);
 
     run_reload_behind_symbol();
+  endtask
+
+  // COMMIT AFTER A TABLE WORD
+  // The words are offered after the table clear. Own status must go from 1000 straight to 0001.
+  localparam int CLEAR_WAIT   = 100;
+  localparam int TRACE_CYCLES = 100;
+
+  task automatic run_commit_after_table_word();
+    logic [3:0] shown;
+    logic [3:0] steps [2];
+    int         changes;
+    string      trail;
+    directed_start("directed: commit after a table word");
+    add_beat(config_beat(4'd3, 28'd0));
+    add_beat(table_point(12'd100, 12'd100, 8'd1));
+    add_beat(config_beat(REG_COMMIT, 28'd0));
+    repeat (CLEAR_WAIT) @(posedge clk);
+
+    shown = 4'b0000;
+    changes = 0;
+    trail = "0000";
+    fork
+      directed_run(OWN_LOCK);
+      for (int count = 0; count < TRACE_CYCLES; count++) begin
+        @(posedge clk);
+        if (status_out[3:0] != shown) begin
+          shown = status_out[3:0];
+          if (changes < 2)
+            steps[changes] = shown;
+          changes++;
+          trail = {trail, $sformatf(" %04b", shown)};
+        end
+      end
+    join
+    if (changes != 2 || steps[0] != OWN_PENDING || steps[1] != OWN_LOCK)
+      report($sformatf("%s: own status bits went %s, expected 0000 1000 0001", case_name, trail));
   endtask
 
   // RELOAD BEHIND A WAITING SYMBOL
@@ -877,7 +955,13 @@ module sittang_demap_tb;
     end while (!(in_index >= beats && s_axis_tvalid && m_axis_tvalid));
   endtask
 
-  task automatic reset_in_traffic(input string name, input int beats, input int low_cycles, input string next_name);
+  // RESET IN TRAFFIC
+  // The stream and its output checks go on until the reset acts at edge 3 after the fall,
+  // because the block runs on until then. The input is then dropped, and the next stream is
+  // offered once rst_n is high again and the reset has acted, since beats taken earlier are
+  // lost. Even after a pulse of one edge that is before s_axis_tready rises at edge 4 after
+  // the rise, so the first beat must be taken at edge 5.
+  task automatic reset_in_traffic(input string name, input int beats, input int low_edges, input string next_name);
     abort_stream = 1'b0;
     ready_mode = READY_RANDOM;
     ready_percent = 20;
@@ -887,24 +971,34 @@ module sittang_demap_tb;
       drive_case();
       begin
         wait_until_busy(beats);
-        abort_stream = 1'b1;
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+        fork
+          begin
+            repeat (low_edges) @(posedge clk);
+            #(period_ns * 0.4);
+            rst_n = 1'b1;
+          end
+          begin
+            wait (reset_active);
+            #(period_ns * 0.1);
+            abort_stream = 1'b1;
+            checking = 1'b0;
+            next_valid = 1'b0;
+            $display("case %s: reset after %0d input beats and %0d output beats", name, in_index, out_index);
+          end
+        join
       end
     join
-    @(posedge clk);
-    #(period_ns * 0.3);
-    $display("case %s: reset after %0d input beats and %0d output beats", name, in_index, out_index);
-    assert_reset();
-    checking = 1'b0;
     abort_stream = 1'b0;
-    repeat (low_cycles) @(posedge clk);
 
-    // new stream offered from the first cycle after rst_n rises
     ready_mode = READY_ALWAYS;
     load_case(next_name);
     checking = 1'b1;
-    #(period_ns * 0.4);
-    rst_n = 1'b1;
     drive_case();
+    if (first_in_cycle != release_cycle + 1)
+      report($sformatf("case %s: first input beat taken %0d cycles after the reset ended, expected 1",
+                       next_name, int'(first_in_cycle) - int'(release_cycle)));
     finish_case();
     checking = 1'b0;
   endtask
@@ -946,7 +1040,12 @@ module sittang_demap_tb;
         checking = 1'b0;
         next_valid = 1'b0;
         test_mode = 1'b1;
-        assert_reset();
+        rst_n = 1'b0;
+        #(period_ns * 0.2);
+        if (s_axis_tready)
+          report("s_axis_tready still high after rst_n fell in test mode");
+        if (m_axis_tvalid)
+          report("m_axis_tvalid still high after rst_n fell in test mode");
         #(period_ns * 0.1);
         rst_n = 1'b1;
       end
@@ -959,11 +1058,137 @@ module sittang_demap_tb;
       @(posedge clk);
       if (m_axis_tvalid)
         report($sformatf("%s: m_axis_tvalid high %0d cycles after the pulse", case_name, watched));
+      if (watched == 1 && s_axis_tready)
+        report($sformatf("%s: s_axis_tready high before the first edge after the pulse", case_name));
+      if (watched == 2 && !s_axis_tready)
+        report($sformatf("%s: s_axis_tready low after the first edge after the pulse", case_name));
       if (watched == PULSE_TEST)
         @(negedge clk) test_mode = 1'b0;
     end
     $display("case %s: pulse after %0d output beats", case_name, beats_before);
     restart();
+  endtask
+
+  // RESET WITH THE CLOCK STOPPED
+  // A block-end beat waits at the output with all own status bits set, and a block start is
+  // offered at the input. If that lost block start left a block open, the stream after the
+  // reset would lose its table word and commit.
+  localparam real STOP_FALL_NS = 3.0;    // after the last rising edge
+  localparam int  STOP_PERIODS = 6;
+  localparam int  STOP_SAMPLES = 4;      // per period
+  localparam logic [3:0]  OWN_ALL = 4'b1111;
+  localparam logic [76:0] QPSK_END_BEAT = {1'b1, 4'd2, QPSK_EMPTY_LLRS};
+
+  task automatic reset_clock_stopped();
+    logic        held_ready;
+    logic        held_valid;
+    logic [76:0] held_beat;
+    logic [15:0] held_status;
+    logic [40:0] offered;
+    logic [3:0]  reported;
+    int          waited;
+
+    // beat waiting at the output
+    directed_start("reset with the clock stopped");
+    add_qpsk_set();
+    add_beat(cell_beat(1, 1, 0));
+    add_beat(config_beat(4'd5, 28'd0));
+    add_beat(origin_point());
+    add_beat(cell_beat(0, 0, 0));
+    out_index = 0;
+    expected_so_far = 0;
+    track_restart();
+    ready_mode = READY_HOLD;
+    ready_release = '1;
+    checking = 1'b0;
+    drive_case();
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > WAIT_CYCLES)
+        abort($sformatf("%s: no output beat with own status bits %04b", case_name, OWN_ALL));
+    end while (!(m_axis_tvalid && status_out[3:0] == OWN_ALL));
+    if ({m_axis_tuser, m_axis_tdata} != QPSK_END_BEAT)
+      report($sformatf("%s: waiting beat %s, expected %s", case_name,
+                       beat_text({m_axis_tuser, m_axis_tdata}), beat_text(QPSK_END_BEAT)));
+
+    // The input beat is driven directly, because the clock stops before the falling edge
+    // that would apply it.
+    offered = cell_beat(1, 0, 0);
+    #(STOP_FALL_NS / 2.0);
+    next_tdata = offered[31:0];
+    next_tuser = offered[39:32];
+    next_valid = 1'b1;
+    s_axis_tdata = next_tdata;
+    s_axis_tuser = next_tuser;
+    s_axis_tvalid = 1'b1;
+    #(STOP_FALL_NS / 2.0);
+
+    // rst_n falls, clock stopped
+    held_ready = s_axis_tready;
+    held_valid = m_axis_tvalid;
+    held_beat = {m_axis_tuser, m_axis_tdata};
+    held_status = status_out;
+    $display("%s: rst_n falls with s_axis_tready %b, m_axis_tvalid %b, %s, status_out %04h",
+             case_name, held_ready, held_valid, beat_text(held_beat), held_status);
+    rst_n = 1'b0;
+    clock_running = 1'b0;
+    reported = '0;
+    repeat (STOP_PERIODS * STOP_SAMPLES) begin
+      #(period_ns / STOP_SAMPLES);
+      if (s_axis_tready != held_ready && !reported[0]) begin
+        report($sformatf("%s: s_axis_tready changed to %b", case_name, s_axis_tready));
+        reported[0] = 1'b1;
+      end
+      if (m_axis_tvalid != held_valid && !reported[1]) begin
+        report($sformatf("%s: m_axis_tvalid changed to %b", case_name, m_axis_tvalid));
+        reported[1] = 1'b1;
+      end
+      if ({m_axis_tuser, m_axis_tdata} != held_beat && !reported[2]) begin
+        report($sformatf("%s: m_axis beat changed to %s", case_name, beat_text({m_axis_tuser, m_axis_tdata})));
+        reported[2] = 1'b1;
+      end
+      if (status_out != held_status && !reported[3]) begin
+        report($sformatf("%s: status_out changed to %04h", case_name, status_out));
+        reported[3] = 1'b1;
+      end
+    end
+
+    // clock running again, cleared at edge 3
+    clock_running = 1'b1;
+    @(posedge clk);
+    next_valid = 1'b0;
+    for (int count = 1; count <= 3; count++) begin
+      @(posedge clk);
+      if (count < 3 && !(m_axis_tvalid && {m_axis_tuser, m_axis_tdata} == held_beat && status_out[3:0] == OWN_ALL))
+        report($sformatf("%s: output beat or own status bits changed at edge %0d after the fall", case_name, count));
+      if (count == 3 && {s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tdata, status_out[3:0]} != '0)
+        report($sformatf("%s: outputs not cleared at edge 3 after the fall: s_axis_tready %b, m_axis_tvalid %b, %s, own %04b",
+                         case_name, s_axis_tready, m_axis_tvalid, beat_text({m_axis_tuser, m_axis_tdata}), status_out[3:0]));
+    end
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+
+    // Unlike the other resets, the next stream is offered only from edge 5 after the rise,
+    // so that s_axis_tvalid rises in the first cycle in which s_axis_tready is high.
+    repeat (4) @(posedge clk);
+    ready_mode = READY_ALWAYS;
+    directed_start("QPSK block after the stopped-clock reset");
+    add_qpsk_set();
+    add_beat(cell_beat(1, 0, 0));
+    add_beat(cell_beat(0, 0, 0));
+    add_beat(cell_beat(0, 1, 0));
+    add_qpsk_output(0);
+    add_qpsk_output(0);
+    add_qpsk_output(1);
+    directed_stream(OWN_LOCK);
+    if (first_in_cycle != release_cycle + 1)
+      report($sformatf("%s: first input beat taken %0d cycles after the reset ended, expected 1",
+                       case_name, int'(first_in_cycle) - int'(release_cycle)));
+    finish_case();
+    checking = 1'b0;
   endtask
 
   task automatic run_reset();
@@ -973,6 +1198,7 @@ module sittang_demap_tb;
     restart();
     for (int offset = 0; offset < PULSE_OFFSETS; offset++)
       test_mode_pulse(offset);
+    reset_clock_stopped();
   endtask
 
   // MAIN
