@@ -145,6 +145,14 @@ comes from Liberty's fanout limit of 8, which binds clock nets as well. The 51 c
 sinks of a second tree from the same pin, and the tree builder puts delay buffers at the root of
 the register tree so that the gated registers arrive with the others.
 
+The delay buffers can overshoot. On the release 1.3 netlist the builder put five of them ahead of
+a branch of 656 registers, among them the gated context registers of the candidate generator,
+and that branch arrived at 2.501 to 2.744 ns against a mean of 2.232 ns (``runs/route10.rst``).
+After the tree, ``flow/cts.tcl`` therefore removes every delay buffer whose registers all arrive
+later than the mean by more than the buffer's own delay, the most upstream first, and repeats
+until none is left. Such a buffer only lengthens the insertion, and no register it feeds ends
+up ahead of the mean.
+
 The nets of the trunk carry a non-default rule ``CLOCK_TRUNK`` with twice the width and twice
 the spacing on every routing layer. A net belongs to the trunk when it feeds only buffers and
 reaches at least 64 registers, which selects the H-tree above the last two levels (about 70

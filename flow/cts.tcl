@@ -57,6 +57,55 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# DELAY BUFFERS
+# The builder pads the branches behind the clock gates with delay buffers to meet the free tree,
+# and on some branches it overshoots. A delay buffer whose registers all arrive later than the mean
+# by more than its own delay only lengthens the insertion, so it is removed, the most upstream
+# first, until none is left.
+proc branch_arrivals {net} {
+  set arrivals {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set output [[$inst findITerm X] getNet]
+    } elseif {[string match sg13g2_slgcp_* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
+      lappend arrivals [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+      continue
+    }
+    if {$output ne "NULL"} { lappend arrivals {*}[branch_arrivals $output] }
+  }
+  return $arrivals
+}
+
+estimate_parasitics -placement
+set removed {}
+while {1} {
+  set all [branch_arrivals $clock_net]
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set candidate ""
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set name [$inst getName]
+    set arrivals [branch_arrivals [[$inst findITerm X] getNet]]
+    if {![llength $arrivals]} continue
+    set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    if {[tcl::mathfunc::min {*}$arrivals] - $delay <= $mean} continue
+    set input [get_property [get_pins $name/A] arrival_max_rise]
+    if {$candidate eq "" || $input < [lindex $candidate 1]} {
+      set candidate [list $name $input]
+    }
+  }
+  if {$candidate eq ""} break
+  remove_buffers [lindex $candidate 0]
+  lappend removed [lindex $candidate 0]
+  estimate_parasitics -placement
+}
+puts "[llength $removed] delay buffers removed from late branches: $removed"
+
 # TREE NETS
 # A net of the tree is any net that the clock reaches from its pin through buffers alone. The
 # gated branches behind the clock gates are left out, because an SRAM must see the free clock.
