@@ -423,8 +423,12 @@ Known misses
   arithmetic. A and B have about 9 and 5 significant bits, the positions 8
   fraction bits and the slopes 12, so a vertex moves by up to a few hundredths
   of a step, and the per-component floor and saturation make the distance
-  slightly non-Euclidean. Near-ties then split by up to 7 LSB at scale 0, 2 at
-  scale 9 and 1 at scale 12, with equal or unequal weights.
+  slightly non-Euclidean. Near-ties then split from a full search in the same
+  arithmetic. Over one million uniform received points per weight class the
+  split reaches 62 LSB at scale 0, where a sign LLR can go from -31 to +31, and
+  13 LSB at scale 9 and 2 at scale 12, with equal or unequal weights. About
+  0.2% of symbols differ at scale 12. With one component erased the split is at
+  most 1 LSB at scale 0 and none at scales 9 and 12.
 * The 1024-NUC window is not exact. The linear estimate is off by up to one
   level on a non-uniform grid, and the row strip covers only the two rows of one
   pair. A near-grid point differs by up to 9 LSB at scale 12, and a point far
@@ -496,11 +500,15 @@ Throughput
 
 The candidate generator issues reads back to back with no bubble between
 symbols, blocks, buffer swaps or commits, as long as it has symbols and credit.
-The one exception is the switch to rotated 256-QAM right after QPSK symbols. The
-first rotated symbol's lines take 12 cycles, and at most three QPSK symbols (6
-cycles of reads) wait ahead of it, so its first read comes 7 cycles after the
-last QPSK read instead of 2. The QPSK cells took 2 cycles each, so the rate of
-16 cycles per cell still holds.
+The exception is a switch from QPSK to rotated 256-QAM or 1024-NUC. With the
+output ready and the cell buffer full, after a run of six or more QPSK symbols
+and a switch of ``MODE_NEXT`` and ``COMMIT``, the first read of the new mode
+comes 9 or 3 cycles after the last QPSK read instead of 2. Each further
+configuration word in the switch adds one cycle, and so does each QPSK symbol
+that the run has fewer than six. The other modes keep the 2-cycle spacing after
+QPSK while the run has at least as many symbols as the switch has words, and
+lose one cycle for each word more. The QPSK cells took 2 cycles each, so the
+rate of 16 cycles per cell still holds.
 It issues a symbol only while the FIFO occupancy plus the symbols in flight is
 below 16, so the pipeline never stalls and the 16-entry FIFO never overflows.
 

@@ -76,7 +76,7 @@ come from the same run. It repeats run route-9d (`runs/route9.rst`), whose figur
 | Last candidate read to output register | <= 14 cycles | 14 (RTL assertion, every bench run) | bench |
 | Throughput, 64-candidate cells | <= 16 cycles per cell | 16.000 (`FIGURE cell_cycles`), rotated 256-QAM 16.000 (`FIGURE rotated_cell_cycles`) | release run |
 | LLRs against the reference model | bit-exact | 12 of 12 bench runs pass, on RTL and both netlists | release run |
-| Rotated 256-QAM with erased or unequal weights | max-log LLRs | every bit minimum in exact arithmetic; at most 1 LSB at scale 12 in block arithmetic | `model/search_proof.py` |
+| Rotated 256-QAM with erased or unequal weights | max-log LLRs | every bit minimum in exact arithmetic; in block arithmetic near-ties split by up to 13 LSB at scale 9 and 2 at scale 12, and a sign LLR can flip at scale 0 | `model/search_proof.py`; a sweep of the reference model against a full search, one million points per weight class, outside `make` |
 | Size | about 31,000 cells estimated, LANES 4 to 6; planned size corrected to the measured count | **40,624** cells in the scan netlist at LANES = 4 (5,783 flops, 678,700 um2); 40,885 in release 1.0. Spares apart: 768 cells (576 gates, 192 ties), 8,534.9 um2 | release run (floorplan log, placement) |
 | Seam of two stacked instances | no DRC marker; seam pins meet; crossings meet setup and hold | no marker (590 rules); 24 of 24 pins; +2.664 ns setup (func slow), +0.647 ns hold (fast); clk skew tolerated 0.646 ns late, 2.663 ns early | release run, `make seam` |
 
