@@ -228,6 +228,7 @@ set iterms {}
 foreach pin $slow_clock_pins {
   set name [string map {\\ {}} [get_full_name [$pin instance]]]
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
   if {$inst eq "NULL"} { error "eco: no register $name" }
   lappend iterms [$inst findITerm [get_property $pin lib_pin_name]]
 }
