@@ -101,7 +101,7 @@ def clear_value(net, stage1, stage2, depth=0):
 # The clear must force each register's data input to 0 by itself, in the last gate ahead of it
 # (buffers apart), at both edges of a clear: stage 1 low, and stage 2 low after it. Only then can
 # a core register that is still settling from its asynchronous reset not reach the register.
-registers = [name for name in instances if re.match(PORT_REGISTERS, name) and "DFF" in name]
+registers = [name for name in instances if re.match(PORT_REGISTERS, name) and "D" in instances[name][1]]
 if not registers:
     fail("no port register found")
 misses = []
