@@ -73,13 +73,33 @@ proc clock_slew_misses {limit} {
   return $pins
 }
 
+# A leaf net that runs round an SRAM to one far register puts most of that pin's slew on the
+# wire, where a stronger driver does not help. Route-10c read 202 ps at the slow corner and
+# 159.8 ps at the typical one on u_candidates.rd_addr[5], 101 ps of it added by the wire, which
+# the total at the slow corner did not flag. A register whose wire adds more than 0.05 ns there
+# gets a tree buffer of its own beside it.
+set clock_wire_limit 0.05
+
+proc clock_wire_misses {limit} {
+  set pins {}
+  foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    if {[get_property $pin slew_max] - [get_property $driver slew_max] > $limit} { lappend pins $pin }
+  }
+  return $pins
+}
+
 set clock_splits {}
 set slow_clock_pins {}
+set wire_clock_pins {}
 if {$mode eq "func"} {
   set clock_splits [clock_fanout_misses]
   set slow_clock_pins [clock_slew_misses $clock_slew_limit]
+  set wire_clock_pins [clock_wire_misses $clock_wire_limit]
 }
 puts "eco $mode: [llength $clock_splits] clock buffers over the fanout limit, [llength $slow_clock_pins] register clock pins over $clock_slew_limit ns of slew"
+puts "eco $mode: [llength $wire_clock_pins] register clock pins whose wire adds over $clock_wire_limit ns of slew"
 
 # CLOCK LATENCY
 # The specification allows 2.7 ns of insertion delay at the slow corner and 0.5 ns of spread
@@ -165,7 +185,7 @@ if {$mode eq "func"} {
 puts "eco $mode: [llength $port_pins] port registers, [expr {$latency_miss eq "" ? "clock latency and port spread within bounds" : "clock latency or port spread over its bound"}]"
 
 # An unchanged database keeps its parasitics, which go on to the next pass.
-if {![misses $mode] && [llength $clock_splits] == 0 && [llength $slow_clock_pins] == 0 && $latency_miss eq ""} {
+if {![misses $mode] && [llength $clock_splits] == 0 && [llength $slow_clock_pins] == 0 && [llength $wire_clock_pins] == 0 && $latency_miss eq ""} {
   puts "eco $mode: nothing to repair, the database passes unchanged"
   write_db $::env(STAGE_OUTPUT)
   foreach corner [concat nominal [dict keys $::env(ROUTE_CAPACITANCE_SCALE)]] {
@@ -224,6 +244,19 @@ foreach buffer $clock_splits {
   }
 }
 puts "eco $mode: $split tree buffers added below [llength $clock_splits] clock buffers"
+set wire_buffers 0
+foreach pin $wire_clock_pins {
+  set name [string map {\\ {}} [get_full_name [$pin instance]]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  if {$inst eq "NULL"} { error "eco: no register $name" }
+  lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+  insert_buffer -load_pins $pin -buffer_cell $::env(TREE_BUFFER) \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_wire_$wire_buffers -net_name clknet_wire_$wire_buffers
+  incr wire_buffers
+}
+puts "eco $mode: $wire_buffers tree buffers added beside registers at the end of long leaf wires"
 set iterms {}
 foreach pin $slow_clock_pins {
   set name [string map {\\ {}} [get_full_name [$pin instance]]]

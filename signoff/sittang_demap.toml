@@ -61,11 +61,6 @@ reason = "rst_n is asynchronous; the two-stage reset synchronizer samples it, so
 
 # STRUCTURE
 [[allow]]
-what = "constant_output"
-names = ["m_axis_tuser[0]"]
-reason = "the LLR count is even in every mode (2, 4, 6, 8, 10 or 12), so its lowest bit is always 0"
-
-[[allow]]
 what = "unread_input"
 names = ["status_in[12]", "status_in[13]", "status_in[14]", "status_in[15]"]
 reason = "the status chain shifts by four bits per instance, so the top four bits of status_in leave the chain here"
