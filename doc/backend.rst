@@ -307,6 +307,14 @@ database and parasitics of the one before. A pass reads its mode's SDC alone, wi
 clocks, and counts setup misses at the slow corner and hold misses at both corners. The
 functional pass also counts slew and capacitance misses against Liberty and the SDC.
 
+The functional pass also mends the clock tree. Sign-off holds every register clock pin to
+150 ps of slew at the typical corner, which the flow does not load. A clock buffer over the
+fanout limit of 8 gets tree buffers below it, a register clock pin over 0.24 ns at the slow
+corner gets a stronger driver, and a register clock pin whose own wire adds more than 0.05 ns at
+the slow corner gets a tree buffer beside it. The last case is a leaf net that runs round an SRAM
+to one far register, where a stronger driver does not help. On run route-10c that pin read
+202 ps at the slow corner, under the 0.24 ns bound, and 159.8 ps at the typical one.
+
 The flow constraints are not used here. They leave ``test_mode`` free, which opens paths that no
 sign-off mode has, and on run route-4 one of them (the point-table write register into the lane
 inputs) read -0.350 ns while the functional mode had +0.123 ns. The test modes run at 40 ns, so

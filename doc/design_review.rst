@@ -169,9 +169,11 @@ documents.
        QPSK cells took 2 cycles each.
      - low
      - The throughput section states the exception. No RTL change, because the
-       rate of 16 cycles per cell is not affected.
+       rate of 16 cycles per cell is not affected. Measured for release 1.3, the
+       gap is 9 cycles after six or more QPSK symbols and a switch of two words,
+       and 1024-NUC has one of 3 cycles, which the throughput section now gives.
      - a QPSK block, a commit and a rotated 256-QAM block, with the read cycles
-       compared (not in the bench yet)
+       compared (a bench of its own for release 1.3, not in the project bench)
    * - R3-2
      - The surviving-mutant notes in the verification document say that
        ``u_transform.product_valid`` stuck at 1 survives every bench run. The

@@ -199,8 +199,8 @@ Scan chains
 Every flop becomes a scan flop before the power grid is built. After global placement the flow
 deals the scan flops into eight vertical slices of equal count from west to east. Chain i starts
 at ``scan_in[i]``, runs through its slice in 20 um strips from north to south, and leaves at
-``scan_out[i]`` directly below, so each of the 5,784 scan flops is in one of eight chains of
-723 flops. A chain never ends on a
+``scan_out[i]`` directly below, so the 5,785 scan flops form seven chains of 723 flops and one
+of 724. A chain never ends on a
 reset synchronizer stage. There is one clock, so no lockup latches are needed, and the clock
 gates take ``scan_en`` as their test enable.
 

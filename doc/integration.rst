@@ -32,8 +32,8 @@ y = 412.02 um in the block's own coordinates.
   instance, ``status_out`` goes to the demodulator controller and ``scan_out`` to the chip's
   scan outputs. ``status_in`` of the top instance never reaches the controller, because each
   instance drops the top four bits, and it should be tied to 0.
-* The eight scan chains of the four instances join into eight chains of 2,892 flops (723 per
-  instance).
+* The eight scan chains of the four instances join into seven chains of 2,892 flops and one of
+  2,896 (723 or 724 per instance).
 
 Notch
 ~~~~~

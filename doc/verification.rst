@@ -275,6 +275,16 @@ bit 0, every other c[i] at bit 2i and every cross product at bit i + j + 1,
 which is 2 or more. Bit 0 takes a single term and never carries, so no term
 and no carry reaches bit 1.
 
+``g_lane[2].u_lane.label_pipe`` without its reset (``rtl/demap_lane.sv``,
+survivor 6 of the ``all`` draw of release 1.3) keeps the labels of the last
+three candidates through a reset. A label is read only in the minimum tree, as
+``member = valid_in & ...``, and ``valid_in`` is the lane's ``valid_pipe``
+delayed, which keeps its reset. The three stale labels leave the pipeline while
+their valid bits are 0, so they never reach a minimum, and in four-state
+simulation an unknown label meets a valid bit of 0. The tool proved this
+mutant equivalent on an earlier form of the reset change and left it
+undecided on the RTL of release 1.3.
+
 ``queue_valid[read_pointer]`` stuck at 1 in ``job_valid``
 (``rtl/demap_transform.sv``, survivor 113 of the ``control`` draw) leaves
 ``job_valid = queue_done[read_pointer]``. An entry becomes done either when it

@@ -249,3 +249,33 @@ figures use ideal clocks and estimated wires. Area is the placed standard-cell a
      - 0 (router), 0 (deck), 0 (extra rules)
      - 773,889
      - ``release_1_2.rst``
+   * - route-10a
+     - before 0fd5888
+     - global route, stopped: tree stage put 656 registers at up to 2.744 ns behind five delay buffers
+     - +0.055
+     - 0
+     - +0.074
+     - 0
+     - not run
+     - not measured
+     - ``route10.rst``
+   * - route-10b
+     - before 0fd5888, tree fix
+     - global-route gate: -0.628 ns after SRAM input sizing and antenna repair
+     - -0.628
+     - -8.498
+     - +0.027
+     - 0
+     - not run
+     - not measured
+     - ``route10.rst``
+   * - route-10c
+     - 2e56192 to 9f82324
+     - sign-off PASS (31 passed, faults 8 of 8), seam and own checks pass, figures recorded
+     - +0.123
+     - 0
+     - +0.019
+     - 0
+     - 0 (router)
+     - 776,387
+     - ``route10.rst``
