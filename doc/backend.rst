@@ -47,13 +47,13 @@ Spare cells
 A late functional fix must be possible in metal alone, so the placement stage
 (``flow/spares.tcl``, sourced by ``flow/place.tcl`` right after global placement) puts 48
 clusters of spare gates on the base layers. A cluster holds the twelve gates below and the four
-tie cells that hold their inputs. The mix follows what the function's own netlist uses most
-(``build/flow/1_synth.v``: 7,287 NAND2, 4,246 NOR2, 4,110 inverters, 3,562 OAI21, 3,154 AOI21,
+tie cells that hold their inputs. The mix follows what the function's own netlist used most at
+release 1.2 (``build/flow/1_synth.v``: 7,287 NAND2, 4,246 NOR2, 4,110 inverters, 3,562 OAI21, 3,154 AOI21,
 3,816 XOR2 and XNOR2, 5,783 flops) and the fixes that a block like this gets late. An inverted
 or missing enable takes an inverter or a NAND or NOR with one spare input, a wrong compare bit
 an XOR, a sticky flag a flop with a gate in front of it, and one more pipeline stage a flop. The
 mux serves a wrong select and the buffer a long reconnection. The 576 gates are 1.45% of the
-39,712 logic cells.
+39,712 logic cells of release 1.2 and 1.44% of the 39,893 of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +427,7 @@ stays that of the release, so that ``make`` still rebuilds the released database
    and ``layers`` on any change to the supply straps. A spare flop that joins the clock tree
    changes its sinks, which is why ``clock_tree`` is not kept.
 
-No metal-only change has been made on release 1.2, and none is committed.
+No metal-only change has been made on releases 1.2 and 1.3, and none is committed.
 
 Hand-off views
 --------------

@@ -6,11 +6,12 @@ one supply pair. The chip places four instances in one column, one per RF channe
 time deinterleavers to the west and the LDPC decoders to the east. These notes give what the
 chip must do so that the instances work as the specification says.
 
-Figures marked route-9 come from the database of release 1.2, run route-9d, which the release
-run of commit b8fe311 rebuilt (``runs/release_1_2.rst``), and its views as ``make views`` writes
-them. Figures marked route-8 and route-7 belong to releases 1.1 and 1.0 and are kept for
-comparison, and the pin table keeps the places of route-5 and route-7, which later releases did
-not move. The spare cells of release 1.2 change nothing at the block's edge.
+Figures marked route-10 come from the database of release 1.3, run route-10c, which the release
+run of commit 0296f60 rebuilt (``runs/release_1_3.rst``), and its views as ``make views`` writes
+them. Figures marked route-9, route-8 and route-7 belong to releases 1.2, 1.1 and 1.0 and are
+kept for comparison, and the pin table keeps the places of route-5 and route-7, which later
+releases did not move. The spare cells of release 1.2 and the reset change of release 1.3 change
+nothing at the block's edge.
 
 Placement and abutment
 ----------------------
@@ -94,29 +95,29 @@ timing with the models is exact once the tree is built.
 
    * - Figure
      - Limit
-     - Route-7
      - Route-8
      - Route-9
+     - Route-10
    * - Insertion delay, latest register or SRAM, slow corner
      - 2.7 ns
-     - 2.230 ns (``make check-clock``)
      - 2.449 ns (``make check-clock``)
      - 2.475 ns (``make check-clock``)
+     - 2.549 ns (``make check-clock``)
    * - Register latency, slow corner
      -
-     - 1.545 to 2.230 ns, mean 1.750 ns
      - 1.892 to 2.449 ns, mean 2.123 ns
      - 1.893 to 2.475 ns, mean 2.137 ns
+     - 1.883 to 2.549 ns, mean 2.207 ns
    * - Mean latency as sign-off measures it, slow, typical, fast
      -
-     - 1.666, 1.085, 0.758 ns
      - 2.022, 1.269, 0.850 ns
      - 2.035, 1.276, 0.852 ns
+     - 2.102, 1.315, 0.878 ns
    * - Spread of the registers at ports, slow corner
      - 0.5 ns
-     - 0.268 ns
      - 0.328 ns
      - 0.348 ns
+     - 0.408 ns
 
 The status and scan chains cross from one instance to the next with no wire between them, from
 registers of the upper instance into registers of the lower one. The port budgets alone would
@@ -138,20 +139,20 @@ beyond it, where the binding crossing failed.
    :header-rows: 1
 
    * - Figure
+     - Release 1.3, run route-10c
      - Release 1.2, run route-9d
-     - Release 1.1, build of commit 899313d
    * - Lower ``clk`` later than the upper one, at most
-     - **0.646 ns**, bound by hold at the fast corner through ``status_in[0]``
-     - 0.615 ns, the same bound
+     - **0.651 ns**, bound by hold at the fast corner through ``scan_in[2]``
+     - 0.646 ns, through ``status_in[0]``
    * - Lower ``clk`` earlier than the upper one, at most
-     - **2.663 ns**, bound by setup at the slow corner in ``func`` through ``scan_in[7]``
-     - 2.471 ns, the same bound
+     - **2.327 ns**, bound by setup at the slow corner in ``func`` through ``scan_in[0]``
+     - 2.663 ns, through ``scan_in[7]``
    * - Worst crossing at zero skew, setup
+     - 2.327 ns, ``u_cell_buffer.g_read[0].word[0]`` to ``u_point_table.g_read[0].word[0]``
      - 2.664 ns, ``u_point_table.g_read[3].word[49]`` to ``u_point_table.g_read[1].word[49]``
-     - 2.471 ns, the same path
    * - Worst crossing at zero skew, hold
+     - 0.652 ns, ``u_cell_buffer.write_count[3]`` to ``u_point_table.g_read[0].word[45]``
      - 0.647 ns, ``u_status.own[0]`` to ``u_status.chain[0]``
-     - 0.616 ns, the same path
    * - Kit's main DRC deck on the two stacked instances
      - no marker in 590 rules, apart from 16 inside the kit's SRAM cells, which sign-off takes as
        black boxes
@@ -271,20 +272,20 @@ the figure below.
 
    * - Figure, typical corner, sustained workload
      - Share
-     - Route-7
      - Route-8
+     - Route-10
    * - Static drop, ``VSS``
      - 1%
-     - 0.16% (1.90 mV)
      - 0.092% (1.11 mV)
+     - 0.11% (1.27 mV)
    * - Static drop, ``VDD``
      - 1%
-     - 0.13% (1.56 mV)
      - 0.091% (1.09 mV)
+     - 0.09% (1.06 mV)
    * - Power of one instance
      -
-     - 69.1 mW
      - 43.9 mW (45.3 mW on rotated 256-QAM)
+     - 44.2 mW (45.5 mW on rotated 256-QAM)
 
 Views
 -----
@@ -364,17 +365,17 @@ are held to the same rule.
    :header-rows: 1
 
    * - Corner
-     - Route-7, worst difference, where (limit)
      - Route-8, worst difference, where (limit)
+     - Route-10, worst difference, where (limit)
    * - slow
-     - 3 ps, ``scan_out[5]`` setup (110 ps)
      - 3 ps, ``status_out[6]`` setup (125 ps)
+     - 3 ps, ``scan_out[5]`` setup (124 ps)
    * - typical
-     - 3 ps, ``status_out[7]`` setup (67 ps)
      - 2 ps, ``status_out[6]`` setup (76 ps)
+     - 3 ps, ``scan_out[5]`` setup (76 ps)
    * - fast
-     - 3 ps, ``scan_out[4]`` setup (50 ps)
      - 2 ps, ``status_out[12]`` setup (51 ps)
+     - 3 ps, ``scan_out[7]`` setup (50 ps)
 
 ``make check-pins`` holds the abstract to the pin order and to the GDS. It checks that every
 pin of the order is in the abstract on its edge, in order, and that nothing else is. It checks
@@ -397,11 +398,11 @@ obstruction or shape of the GDS top cell lies in the notch. It does not cover:
 Known limits
 ------------
 
-* The views in ``views/`` are those of run route-9d, which the release 1.2 run of commit b8fe311
-  rebuilt (``runs/release_1_2.rst``).
+* The views in ``views/`` are those of run route-10c, which the release 1.3 run of commit 0296f60
+  rebuilt (``runs/release_1_3.rst``).
 * The stricter copy of the kit's antenna deck from the sign-off command's notes found no marker on
-  route-9's layout. On release 1.1 it marked one net beside the pins of cell buffer 1's SRAM at a
-  cumulative ratio of 209.9 against 200.
+  the release 1.3 layout, nor on route-9's. On release 1.1 it marked one net beside the pins of
+  cell buffer 1's SRAM at a cumulative ratio of 209.9 against 200.
 * No chip-level run has placed four instances. The abutment is checked on two stacked instances
   (see Clock), and the notch and the supply hook-up on one instance only.
 * The abstract's ``SIZE`` is the bounding box, and tools that ignore the overlap layer see the

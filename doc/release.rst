@@ -1,6 +1,118 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 mends two faults at the ports. A reset of one instance now changes its outputs only
+at clock edges, so the neighbours that keep running sample them safely, and the lock bit sets in
+the same cycle as the reload flag clears. The outline, notch, pins, macro places, clock and every
+target are those of release 1.2.
+
+What changed
+~~~~~~~~~~~~
+
+* Reset: the synchronizer samples ``rst_n`` at both edges of the reset, so the block needs the
+  clock running to enter reset. The core registers take their reset from its last stage, and
+  ``s_axis_tready``, ``m_axis_tvalid``, the head register and the own status bits have a
+  synchronous clear instead, which holds through the edge after the core reset asserts and acts
+  in the last gate ahead of each of them. These outputs clear at edge 3 after ``rst_n`` is
+  sampled low, and ``s_axis_tready`` rises at edge 4 after it is sampled high. Test mode is
+  unchanged. ``doc/interface.rst`` (Reset) gives the rule edge by edge and
+  ``doc/integration.rst`` what the chip must provide.
+* Status: own bit 0 takes ``lock | commit``, so one ``COMMIT`` sets lock and clears the reload
+  flag in the same cycle.
+* Two own checks with a planted fault each: ``scripts/check_port_clear.py`` (the clear holds
+  every port register in its last gate, on the synthesized netlist in CI and the routed one in
+  ``make signoff``) and ``scripts/check_reset_paths.tcl`` (the core reset through the reset pins'
+  clear arcs into the port registers, which no sign-off mode times, over two cycles).
+* Bench: the reset checks follow the new rule, every output change away from a rising edge is an
+  error, the reload flag may fall only with lock, and the ``reset`` run ends with a reset while
+  the clock is stopped. The directed cases gain a commit right after a table word.
+* Flow: the tree stage removes delay buffers that only lengthen the insertion of late branches,
+  the ECO buffers a register clock pin at the end of a long leaf wire, and the flow SDC keeps one
+  cycle on ``rst_n`` into the synchronizer.
+* Specification and notes: the read gap after QPSK, the near-tie splits of the line search from
+  a sweep of one million points per weight class, the scan chain sizes, and five rules of the
+  interface that a reader had to guess.
+* The design review of the reset change is in ``doc/design_review.rst`` (RS1 to RS7). New run
+  records: ``runs/route10.rst`` and ``runs/release_1_3.rst``. The three Liberty models are
+  rebuilt, and the LEF is unchanged.
+
+Commit
+~~~~~~
+
+The release commit is 0296f60, with the design, constraints and flow of this release and the
+views and recorded figures of run route-10c. The release run's record comes in the commits after
+it, which change no built file.
+
+Verdict
+~~~~~~~
+
+A build of the release commit's flow inputs from an empty build folder gives **SIGNOFF PASS**
+through ``make signoff``: 32 passed with the lock compared, record 16 of 16, faults 8 of 8, the
+rotated 256-QAM goals 4 of 4, the seam check and every own check passed (flow 5,895 s, sign-off
+and checks 2,697 s). ``signoff run --release`` on the same build passes too: 32 passed, all twelve planted faults caught, record 16 of 16, in 1,571 s. Nothing is
+open in ``signoff/pending``. The run record is ``runs/release_1_3.rst``.
+
+Figures
+~~~~~~~
+
+From the release run (ns unless named):
+
+* Setup: func +0.123 / +1.699 / +2.456 at the slow, typical and fast corners, shift +20.394,
+  capture +16.509 at the slow corner. Hold: +0.175 / +0.076 / +0.019 in every mode.
+* Power at the typical corner: 44.216 mW on the sign-off workload (clock network 11.967,
+  registers 19.070, combinational 8.199, SRAMs 4.980) and 45.471 mW on the rotated 256-QAM run,
+  against the goals of 58.7 and 55.91 mW.
+* Static IR drop 0.105% (1.27 mV) on the worse rail. DRC of the main deck clean (590 rules),
+  LVS clean (11 of 11), router and antenna checks clean.
+* Insertion delay 2.549 ns and port registers from 1.985 to 2.393 ns (0.408 ns; sign-off's port
+  skew 0.326 ns) at the slow corner. Worst clock-pin slew 116.1 ps at the typical corner,
+  against 150.
+* 40,806 cells and 5,785 flops in the scan netlist, and 768 spare cells (576 gates and 192
+  ties, 8,534.9 um2) apart; 49,485 placed cells with 776,387 um2 of cell area; 2,576,867 um of
+  signal wire.
+* Seam: no DRC marker on two stacked instances, 24 of 24 seam pins, worst crossing +2.327 ns
+  setup (func, slow) and +0.652 ns hold (fast); the lower ``clk`` may be 0.651 ns late or
+  2.327 ns early.
+* The core reset reaches the port registers with 4.792 ns to spare over its two cycles.
+* Mutants 27 of 30 and 18 of 20 caught, survivors 6, 19, 21, 96 and 107; lines 99.494% and
+  branches 99.010% covered.
+
+Known limits
+~~~~~~~~~~~~
+
+* The block has 40,806 cells of its own against the estimate of about 31,000, at the lowest
+  LANES setting. The 768 spares come on top.
+* A reset needs the clock running and takes three edges to act. It cuts the output block in
+  progress short, without a beat that has block end set, so the chip's controller must discard
+  that block at the decoder.
+* The paths from the core reset through the core registers into the port registers are timed by
+  ``scripts/check_reset_paths.tcl`` alone, since OpenSTA leaves the clear arcs of reset pins off
+  in every sign-off mode.
+* Mutants 6, 19, 21, 96 and 107 survive. 6, 21, 96 and 107 change no output, by the arguments
+  in ``doc/verification.rst``, and 19 moves cycles that the specification leaves open. The tool
+  leaves them undecided. It proved 6 equivalent on an earlier form of the reset change and 21 in
+  run route-10c.
+* ``model/search_proof.py`` bounds the near-tie split of the line search at 2 LSB at scale 9 and
+  1 at scale 12 over its sample of about 4,000 points, which a sweep of one million points per
+  weight class exceeds (13 and 2). The script passes because its sample misses those points.
+* The head register keeps a flop for ``m_axis_tuser[0]``, which is 0 in every mode, because its
+  next value is a kept wire ahead of the clear.
+* The seam check covers two instances, which is every seam of the column, but no run has placed
+  four, and no LVS ran on the stacked layout. OpenSTA leaves out the lower instance's own wire on
+  each seam net (at most 6 fF).
+* The kit's density rules were not run, and neither were its extra DRC rules or the stricter
+  antenna deck on this release's GDS.
+
+Building release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 stays buildable from its own commit: clone the repository, check out b8fe311, and run
+``make signoff`` in that checkout with an empty build folder. Its flow, views and sign-off
+configuration are those of that commit, with the reset and status logic of release 1.2.
+
 Release 1.2
 -----------
 

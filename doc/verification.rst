@@ -213,6 +213,14 @@ it proved 21 equivalent, which the development runs had left as a survivor.
 The two survivors of release 1.0 below are number 21 of the ``all`` draw and
 110 of ``control``.
 
+The RTL of release 1.3 changes the draws. Its release run caught 27 of 30 in
+the ``all`` draw (1 more proved equivalent) and 18 of 20 in ``control`` (1 more
+proved equivalent, 99 set aside), with lines 99.494 % (983 of 988) and
+branches 99.010 % (400 of 404) covered. The survivors are 6, 19 and 21 of
+``all`` and 96 and 107 of ``control``, where 21 is the weight-square bit below
+and 107 is release 1.2's 110. The CI run of the release commit gave the same,
+and development run route-10c proved 21 equivalent (28 of 30).
+
 ``u_candidates.read0_set`` stuck at 0 (``rtl/demap_candidates.sv``, mutant 19
 of the ``all`` draw) drops the bit of set 1 from ``set_busy`` in the cycle
 after a read of set 1 issues, and sets the bit of set 0 there instead. It

@@ -279,3 +279,13 @@ figures use ideal clocks and estimated wires. Area is the placed standard-cell a
      - 0 (router)
      - 776,387
      - ``route10.rst``
+   * - release-1.3
+     - 0296f60
+     - sign-off from a fresh clone, SIGNOFF PASS (32 passed, record 16 of 16, faults 8 of 8); ``--release`` PASS (32 passed, faults 12 of 12, record 16 of 16); seam passes
+     - +0.123
+     - 0
+     - +0.019
+     - 0
+     - 0 (router), 0 (stricter antenna deck)
+     - 776,387
+     - ``release_1_3.rst``

@@ -8,89 +8,91 @@ constellation point set (QPSK to 256-QAM, rotated or not, a 1024-point 2D NUC an
 six-bit max-log LLRs per cell on an AXI4-Stream output. Four instances stand in one column of
 the chip and chain their status by abutment.
 
-This is **release 1.2** of the block, from release commit b8fe311. It makes the block ready for
-the chip on release 1.1's outline, pins, clock and targets: 48 clusters of spare cells (576
-gates and 192 tie cells) let a late fix be made in metal alone, two instances stacked by
-abutment are checked at their seam for DRC, pins and timing, the surviving mutants have a new
-test or a written argument, and the stricter antenna deck of the sign-off command's notes finds
-no marker. A fresh build of the release commit from an empty build folder gives **SIGNOFF PASS** from the
-`signoff` command through `make signoff` (32 passed, lock compared; flow 3,308 s, sign-off,
-seam and own checks 1,801 s), every own check and the seam check pass on that build, and
-`signoff run --release` on it passes too (32 passed, all ten planted faults caught, record 16 of
-16, 1,099 s). `runs/release_1_2.rst` says what each run gave. Nothing is open in
+This is **release 1.3** of the block, from release commit 0296f60. It mends two faults at the
+ports on release 1.2's outline, pins, clock and targets. A reset of one instance now enters and
+leaves reset at clock edges, so its outputs to the time deinterleaver, the LDPC decoder and the
+next instance change only in step with `clk` and within the port budgets, and the lock bit sets
+in the same cycle as the reload flag clears. A build of the release commit's flow inputs from an
+empty build folder gives **SIGNOFF PASS** from the `signoff` command through `make signoff` (32
+passed, lock compared, record 16 of 16; flow 5,895 s, sign-off, seam and own checks 2,697 s),
+every own check and the seam check pass on that build, and `signoff run --release` on it
+passes too (32 passed, all twelve planted faults caught, record 16 of 16, 1,571 s). `runs/release_1_3.rst` says what each run gave. Nothing is open in
 `signoff/pending`. The release note is `doc/release.rst`.
 
-What changed against release 1.1 (commit 899313d):
+What changed against release 1.2 (commit b8fe311):
 
-- Spare cells after global placement (`flow/spares.tcl`): inverters, NAND2, NOR2, AOI21,
-  OAI21, XOR2, 2:1 muxes, buffers and reset flops, 1.45% of the function's 39,712 logic cells,
-  in clusters that follow the logic. Inputs are tied through tie cells, outputs open, the
-  flops off the tree and the chains. `doc/backend.rst` gives the mix, the places and the
-  procedure of a metal-only change with its `[frozen]` sign-off table, and `make find-spares`
-  lists the free spares nearest to an instance.
-- `make seam` stacks the routed GDS twice at the 1,168.02 um pitch and runs the kit's main DRC
-  deck on it, checks that the 24 seam pins meet, and times the status and scan crossings flat in
-  OpenSTA in every mode and corner, with the clk skew that they tolerate. `make signoff` runs it.
-- Antenna repair aims 10% below the ratio of 200, because the router's check leaves out an
-  SRAM's own metal behind its input pins (`doc/backend.rst`, Routing).
-- An ECO pass that still misses after its reroute and extraction runs a second round.
-- The bench plays case `reload_sweep` in its `config_order` run, which meets the last read of a
-  set with the first word of its reload in every cycle from 13 before to 20 after.
+- The reset synchronizer samples `rst_n` at both edges of a reset. The core registers take their
+  reset from its last stage, and `s_axis_tready`, `m_axis_tvalid`, the head register and the own
+  status bits a synchronous clear that holds through the edge after the core reset asserts.
+  These outputs clear at edge 3 after `rst_n` is sampled low, and `s_axis_tready` rises at edge 4
+  after it is sampled high (`doc/interface.rst`, Reset). Test mode is unchanged.
+- Own status bit 0 takes `lock | commit`, so one `COMMIT` sets lock and clears the reload flag
+  in the same cycle.
+- `scripts/check_port_clear.py` checks that the clear holds every port register in the last gate
+  ahead of it, and `scripts/check_reset_paths.tcl` times the core reset through the reset pins'
+  clear arcs into the port registers over two cycles, which no sign-off mode times. Each has a
+  planted fault that fails it.
+- The bench checks the new reset rule, flags any output change away from a rising edge, lets the
+  reload flag fall only with lock, and resets the block with the clock stopped.
+- The tree stage removes delay buffers that only lengthen the insertion of late branches, and
+  the ECO buffers a register clock pin at the end of a long leaf wire.
+- The specification gives the measured read gap after QPSK and the near-tie splits of the line
+  search, the notes the scan chain sizes, and the interface five rules that a reader had to
+  guess.
 
 Closed: every target of the specification at every mode and corner, both power goals, the views,
 the seam, the own checks with a planted fault each. Open, and listed under Known limits below:
-the cell count above the estimate, two mutants that the tool leaves undecided and no test from
-the specification can see, a clock-pin slew 3.6 ps inside its limit, and checks that only a
-chip-level run can make.
+the cell count above the estimate, five mutants that the tool leaves undecided, a bound of the
+search proof that a larger sweep exceeds, and checks that only a chip-level run can make.
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of the release 1.2 build (the same picture as run route-9d's): point-table banks
+Routed layout of the release 1.3 build (run route-10c): point-table banks
 in two rows, the two cell buffers side by side in the south arm, logic in the band between the
 banks, the 48 spare clusters in green, TopMetal1 supply straps, and the notch at the south-east
 corner kept free for the L1-signalling decoder.
 
 ## Targets and results
 
-Figures of the routed block come from the release run of commit b8fe311 (`runs/release_1_2.rst`),
+Figures of the routed block come from the release run of commit 0296f60 (`runs/release_1_3.rst`),
 judged by `signoff run` at every mode and corner with extracted parasitics; the bench figures
-come from the same run. It repeats run route-9d (`runs/route9.rst`), whose figures
-`runs/signoff.csv` records, and the record check matched all 16. The figures of releases 1.1 and
-1.0 are in `doc/release.rst`.
+come from the same run. It repeats run route-10c (`runs/route10.rst`), whose figures
+`runs/signoff.csv` records. The figures of releases 1.2, 1.1 and 1.0 are in `doc/release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, 5% OCV, every mode and corner | 7.14 ns (func), 40 ns (shift, capture), slack >= 0 | +0.087 ns func slow (TNS 0), +20.313 ns shift slow, +15.263 ns capture slow | release run |
-| Hold, every mode and corner | slack >= 0 | +0.036 ns (fast corner, every mode) | release run |
+| Setup, 5% OCV, every mode and corner | 7.14 ns (func), 40 ns (shift, capture), slack >= 0 | +0.123 ns func slow (TNS 0), +20.394 ns shift slow, +16.509 ns capture slow | release run |
+| Hold, every mode and corner | slack >= 0 | +0.019 ns (fast corner, every mode) | release run |
 | Port budgets (cell input, LLR output, status) | 2.9, 3.2, 3.6 ns outside; 16 ns in shift and capture | constrained as specified; inside the setup figure | release run |
-| Clock insertion delay, slow corner | <= 2.7 ns | 2.475 ns (registers 1.893 to 2.475 ns, SRAM clock pins included) | release run, `make check-clock` |
-| Spread of the port registers | <= 0.5 ns | 0.348 ns (168 registers) | release run, `make check-clock` |
+| Clock insertion delay, slow corner | <= 2.7 ns | 2.549 ns (registers 1.883 to 2.549 ns, SRAM clock pins included) | release run, `make check-clock` |
+| Spread of the port registers | <= 0.5 ns | 0.408 ns from earliest to latest (1.985 to 2.393 ns); sign-off's port skew 0.326 ns | release run, `make check-clock` |
 | Utilization over the L-shaped core | 53%, fixing the outline at RTL freeze | 53% at freeze (die 1,868.64 x 1,168.02 um); 56.9% placed, spares included | route-4, release run, `make check-floorplan` |
-| Static IR drop per rail | <= 3% | 0.09% (1.1 mV) on the worse rail | release run |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; clock-pin slew 146.4 ps at the typical corner against 150 ps | release run |
+| Static IR drop per rail | <= 3% | 0.11% (1.3 mV) on the worse rail | release run |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; clock-pin slew 116.1 ps at the typical corner against 150 ps | release run |
 | DRC (main deck), LVS | clean | 0 faults, clean | release run |
-| Power on the sign-off workload, typical corner | at most 58.7 mW (15% below release 1.0's 69.1 mW) | **43.9 mW** | release run |
-| Power on the rotated 256-QAM run, typical corner | at most 55.91 mW (15% below release 1.0's 65.778 mW) | **45.3 mW** | release run, `signoff/sittang_demap_rotated.toml` |
-| Liberty models against extracted timing | within 3% or 50 ps | worst 2 ps at every corner | release run, `make check-liberty` |
-| Scan chains on the routed netlist | every chain shifts | 8 chains, 5,783 flops, pass; the 48 spare flops off them | release run, `scripts/scan_shift.py` |
+| Power on the sign-off workload, typical corner | at most 58.7 mW (15% below release 1.0's 69.1 mW) | **44.2 mW** | release run |
+| Power on the rotated 256-QAM run, typical corner | at most 55.91 mW (15% below release 1.0's 65.778 mW) | **45.5 mW** | release run, `signoff/sittang_demap_rotated.toml` |
+| Liberty models against extracted timing | within 3% or 50 ps | worst 3 ps at every corner | release run, `make check-liberty` |
+| Scan chains on the routed netlist | every chain shifts | 8 chains, 5,785 flops, pass; the 48 spare flops off them | release run, `scripts/scan_shift.py` |
 | Last candidate read to output register | <= 14 cycles | 14 (RTL assertion, every bench run) | bench |
 | Throughput, 64-candidate cells | <= 16 cycles per cell | 16.000 (`FIGURE cell_cycles`), rotated 256-QAM 16.000 (`FIGURE rotated_cell_cycles`) | release run |
 | LLRs against the reference model | bit-exact | 12 of 12 bench runs pass, on RTL and both netlists | release run |
 | Rotated 256-QAM with erased or unequal weights | max-log LLRs | every bit minimum in exact arithmetic; in block arithmetic near-ties split by up to 13 LSB at scale 9 and 2 at scale 12, and a sign LLR can flip at scale 0 | `model/search_proof.py`; a sweep of the reference model against a full search, one million points per weight class, outside `make` |
-| Size | about 31,000 cells estimated, LANES 4 to 6; planned size corrected to the measured count | **40,624** cells in the scan netlist at LANES = 4 (5,783 flops, 678,700 um2); 40,885 in release 1.0. Spares apart: 768 cells (576 gates, 192 ties), 8,534.9 um2 | release run (floorplan log, placement) |
-| Seam of two stacked instances | no DRC marker; seam pins meet; crossings meet setup and hold | no marker (590 rules); 24 of 24 pins; +2.664 ns setup (func slow), +0.647 ns hold (fast); clk skew tolerated 0.646 ns late, 2.663 ns early | release run, `make seam` |
+| Size | about 31,000 cells estimated, LANES 4 to 6; planned size corrected to the measured count | **40,806** cells in the scan netlist at LANES = 4 (5,785 flops, 679,952 um2); 40,624 in release 1.2. Spares apart: 768 cells (576 gates, 192 ties), 8,534.9 um2 | release run (floorplan log, placement) |
+| Seam of two stacked instances | no DRC marker; seam pins meet; crossings meet setup and hold | no marker (590 rules); 24 of 24 pins; +2.327 ns setup (func slow), +0.652 ns hold (fast); clk skew tolerated 0.651 ns late, 2.327 ns early | release run, `make seam` |
+| Outputs to running neighbours during a reset | change only in step with `clk`; no transfer while the logic behind a port is in reset | every port register cleared by a clock edge and held in its last gate (83 of 83); core reset into the port registers +4.792 ns over two cycles; bench `test=reset` with the clock stopped | release run, `scripts/check_port_clear.py`, `make check-reset-paths` |
 
 The size figure is the scan netlist as the floorplan stage counts it. Sign-off reports two other
 counts of the same RTL from the flat Yosys netlist (`build/flow/1_synth.v`): `synth_cells`
-(49,786) counts every cell including the buffers that ABC leaves, and `logic_cells` (39,712)
-leaves out buffers and tie cells; the scan netlist is `logic_cells` plus the 912 tie cells that
-the floorplan stage adds. The Size section of `doc/spec.rst` gives the split by unit, from the
+(50,090) counts every cell including the buffers that ABC leaves, and `logic_cells` (39,893)
+leaves out buffers and tie cells; the scan netlist is `logic_cells` plus the tie cells that the
+floorplan stage adds. The Size section of `doc/spec.rst` gives the split by unit, from the
 RTL of release 1.0.
 
 LANES is 4, the lowest setting, because the cell count already exceeds the estimate there. The
 DRC figure is for the kit's main deck. Its extra rules were left out of the sign-off run, as the
-configuration sets for a design of this size. They passed in a separate run on the release build's GDS (862 rules, 3 of 3, 1,471 s,
-`runs/release_1_2.rst`). The density rules were not run.
+configuration sets for a design of this size. They passed in a separate run on release 1.2's GDS (862 rules, 3 of 3, 1,471 s,
+`runs/release_1_2.rst`) and were not run on release 1.3's. The density rules were not run.
 
 ## Using it
 
@@ -101,10 +103,10 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutants and coverage through `signoff`, the search proofs, the generated cases, the four-state reset check, synthesis to placement with the flow and floorplan checks, the scan shift check and `signoff run --early` on the placed database |
+| `make ci` | The test command: lock, design, bench, mutants and coverage through `signoff`, the search proofs, the generated cases, the four-state reset check, synthesis with the port-clear check, placement with the flow and floorplan checks, the scan shift check and `signoff run --early` on the placed database |
 | `make test` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make place` | Synthesis, floorplan, grid, global and detailed placement |
-| `make signoff` | The flow to GDS and the views, `signoff run signoff/sittang_demap.toml` with every check (`SIGNOFF_FLAGS=--record` to record), the rotated 256-QAM power against its goal (`signoff/sittang_demap_rotated.toml`), the seam check beside them, then the own checks: scan shift, four-state reset, floorplan, clock, pins and Liberty models |
+| `make signoff` | The flow to GDS and the views, `signoff run signoff/sittang_demap.toml` with every check (`SIGNOFF_FLAGS=--record` to record), the rotated 256-QAM power against its goal (`signoff/sittang_demap_rotated.toml`), the seam check beside them, then the own checks: scan shift, four-state reset, port clear on the routed netlist, floorplan, clock, reset paths, pins and Liberty models |
 | `make seam` | Two instances stacked at the 1,168.02 um pitch: the kit's main DRC deck on the joined GDS, the seam pins, and flat timing of the crossings with the clk skew they tolerate |
 | `make find-spares SPARE_NEAR=...` | The free spare cells and clock leaves nearest to an instance, for a metal-only change |
 | `make views` | GDS, LEF, routed netlist, Liberty (slow, typ, fast), SPEF per corner, one SDC per mode and the pin order in `build/flow/views` |
@@ -129,17 +131,27 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
 
 ## Known limits
 
-- The block has 40,624 cells of its own against the estimate of about 31,000, at the lowest
+- The block has 40,806 cells of its own against the estimate of about 31,000, at the lowest
   LANES setting; the specification's Size section takes the measured count as the planned size.
-  The 768 spare cells come on top.
-- The mutant check leaves three or four survivors: 19, 96 and 110 in the release run, and 21 as
-  well in the development runs; the tool proved 21 equivalent in the three runs of the release
-  commit. 21 and 110
-  are release 1.0's 20 and 113, shown equivalent in `doc/verification.rst`. 19 (`u_candidates.read0_set` stuck at 0) moves a table
-  write and a status bit by a cycle that the specification leaves open, so no test written from
-  it can see it, and the new case `reload_sweep` shows that no value changes. 96
-  (`u_transform.u_line_search.accumulating` stuck at 1) changes no output, by the argument in
-  `doc/verification.rst`. The tool leaves both undecided.
+  The 768 spare cells come on top. The head register keeps a flop for `m_axis_tuser[0]`, which is
+  0 in every mode, because its next value is a kept wire ahead of the port clear.
+- A reset needs the clock running and acts at the third edge that samples `rst_n` low. It cuts
+  the output block in progress short without a block-end beat, so the chip's controller must
+  discard that block at the decoder (`doc/integration.rst`).
+- OpenSTA leaves the clear arcs of reset pins off, so no sign-off mode times the core reset
+  through the core registers into the port registers. `scripts/check_reset_paths.tcl` times it
+  over the two cycles that the port clear gives it.
+- The mutant check leaves five survivors in the release run: 6, 19 and 21 of the `all` draw, 96
+  and 107 of `control` (route-10c's run proved 21 equivalent). 6 (`label_pipe` of lane 2
+  without its reset), 21 (bit 1 of a partial sum of the weight square), 96 (`accumulating`
+  stuck at 1) and 107 (`queue_valid` stuck at 1 in `job_valid`, release 1.2's 110) change no
+  output, by the arguments in `doc/verification.rst`. 19 (`u_candidates.read0_set` stuck at 0)
+  moves a table write and a status bit by a cycle that the specification leaves open, so no test
+  written from it can see it.
+- `model/search_proof.py` holds the near-tie split of the line search to 2 LSB at scale 9 and 1
+  at scale 12 over its sample of about 4,000 points. A sweep of the reference model over one
+  million points per weight class finds 13 and 2, so the script passes only because its sample
+  misses those points.
 - The `signoff` command cannot judge the stacked layout (it holds a GDS to a routed database, and
   abutted instances have no wire of their own), so `make seam` runs the kit's main DRC deck on it
   directly, as the seam's own check.
@@ -148,9 +160,6 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
   seam net (at most 6 fF). Sixteen markers of the stacked DRC lie inside the kit's SRAM cells,
   which sign-off takes as black boxes, and are listed apart (`runs/seam_release_1_1.rst`).
 - The power figure counts no glitches, and the flow loads no typical corner, so the clock-pin
-  slew limit of 150 ps at the typical corner is held in the flow by a limit of 0.24 ns at the
-  slow corner. That bound is loose where wire dominates: the worst clock pin,
-  `u_candidates.context0[44]`, reads 201 ps at the slow corner and 146.4 ps at the typical one,
-  3.6 ps inside the limit (108.5 ps in release 1.1), because its leaf buffer stands north of the
-  point-table bank 2 and six of its seven flops south of it (`runs/release_1_2.rst`).
+  slew limit of 150 ps at the typical corner is held in the flow by two bounds at the slow corner
+  (0.24 ns in all, 0.05 ns added by a pin's own wire). The worst pin reads 116.1 ps.
 - The kit's density rules were not run; the chip adds metal fill.
