@@ -6,7 +6,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include flow/backend.mk
 
-.PHONY: test proof cases check-cases ci early signoff clean scan-shift x-after-reset check-port-clear picture check-liberty unit-sizes seam
+.PHONY: test proof cases check-cases ci early signoff clean scan-shift x-after-reset read-gaps check-port-clear picture check-liberty unit-sizes seam
 
 # MODEL AND CASES
 proof:
@@ -32,6 +32,10 @@ scan-shift: $(FLOW_DIR)/3_place.odb
 x-after-reset:
 	$(PYTHON) scripts/x_after_reset.py
 
+# The read gaps of the candidate generator against the rule of the specification (Throughput).
+read-gaps:
+	$(PYTHON) scripts/read_gaps.py
+
 # The port clear must hold every port register by itself in the last gate ahead of it. CI reads
 # the synthesized netlist, make signoff the routed one.
 CLEAR_NETLIST ?= $(FLOW_DIR)/1_synth.v
@@ -49,7 +53,7 @@ picture: $(PICTURE_ODB)
 	PICTURE_BOXES=build/picture/boxes.txt PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 klayout -zz -r scripts/layout_picture.py
 
 # CONTINUOUS INTEGRATION
-ci: test proof check-cases x-after-reset check-port-clear check-flow check-floorplan scan-shift early
+ci: test proof check-cases x-after-reset read-gaps check-port-clear check-flow check-floorplan scan-shift early
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) --early $< --out build/signoff/early

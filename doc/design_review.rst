@@ -163,17 +163,15 @@ documents.
    * - R3-1
      - The specification says that the candidate generator issues with no bubble
        at commits. After a commit from QPSK to rotated 256-QAM, the first rotated
-       symbol makes its first read 7 cycles after the last QPSK read, not 2, because
-       its lines take 12 cycles and at most three QPSK symbols wait ahead of it.
-       The same switch to 1024-NUC gives no gap. Throughput holds, because the
-       QPSK cells took 2 cycles each.
+       symbol can make its first read more than 2 cycles after the last QPSK read,
+       because its lines take 12 cycles and the QPSK symbols that wait ahead of it
+       take 2 cycles each. Throughput holds, because the QPSK cells took 2 cycles
+       each.
      - low
-     - The throughput section states the exception. No RTL change, because the
-       rate of 16 cycles per cell is not affected. Measured for release 1.3, the
-       gap is 9 cycles after six or more QPSK symbols and a switch of two words,
-       and 1024-NUC has one of 3 cycles, which the throughput section now gives.
-     - a QPSK block, a commit and a rotated 256-QAM block, with the read cycles
-       compared (a bench of its own for release 1.3, not in the project bench)
+     - The specification's Throughput section (Read gap) gives the rule for the
+       gap after configuration words and its bound for every pair of modes. No
+       RTL change, because the rate of 16 cycles per cell is not affected.
+     - ``scripts/read_gaps.py`` (``make read-gaps``, in ``make ci``)
    * - R3-2
      - The surviving-mutant notes in the verification document say that
        ``u_transform.product_valid`` stuck at 1 survives every bench run. The
@@ -210,7 +208,7 @@ Cases worked without a fault
        extreme weights (0, 1, 2, 15, 16, 127, 128, 200, 254, 255) and positions
        (-32768 to 32768, -1408, -2048), and 20,000 random ones. All match the
        model exactly, on the RTL and on the module's Yosys netlist. This includes
-       both weights 0 (K = 0), one weight 0 (|K| = 65536) and 255 against 1.
+       both weights 0 (K = 0), one weight 0 (``|K|`` = 65536) and 255 against 1.
      - bench run ``test=weighted`` for the listed pairs. The exhaustive sweep is
        not in the bench.
    * - Clamping at 0 and 15 with y = -2048 and 2047 and the coefficient pairs

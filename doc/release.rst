@@ -1,6 +1,53 @@
 Releases
 ========
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 brings the specification's account of throughput to what the design does and
+corrects one line of the release 1.3 note. The RTL, constraints, flow, sign-off configuration and
+views are those of release 1.3, file for file, and so is every figure of the block.
+
+What changed
+~~~~~~~~~~~~
+
+* Specification, Throughput: the read gap after configuration words. The exception for a switch
+  after QPSK, fitted to streams in which the QPSK run follows other QPSK symbols, gave too much
+  gap after a short QPSK run and too little where words lie between two symbols. It is replaced
+  by a rule derived from the read side and the transform: the gap is max(2, A + L - R), and with
+  W cycles of words between two symbols it is at most max(2, W + 1 + L - D), given for every pair
+  of modes. Configuration words cost read cycles; the rate of 16 cycles per 64-candidate cell
+  holds.
+* ``scripts/read_gaps.py`` (``make read-gaps``, now part of ``make ci``) checks the rule on the
+  RTL: eleven repeated groups and eight random streams, 35,685 pairs of symbols, all on the rule,
+  and the bound reached for 39 of the 49 pairs of modes (run read-gaps-1,
+  ``runs/read_gaps.rst``). It fails on an RTL copy whose register words wait for the transform.
+* Design review row R3-1 refers to the Throughput section for its figures.
+* Release 1.3's Known limits no longer count the stricter antenna deck among the checks not run
+  on that release's GDS: it ran there and found no marker (``runs/release_1_3.rst``).
+
+Commit
+~~~~~~
+
+The release commit is the commit that adds this section. Its RTL, constraints, flow, sign-off
+configuration and views equal those of release commit 0296f60; only ``Makefile`` (the
+``read-gaps`` target in ``make ci``), ``scripts/read_gaps.py`` and the documents differ. A build
+of it from an empty build folder is run for the record, which comes in the commit after it.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.3, below. The rule counts register words at one cycle each; a table word
+waits while the set that it writes has symbols to read or its bank is being read, and the
+script puts no table word between symbols.
+
+Building release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 stays buildable from its own commit: clone the repository, check out 0296f60, and run
+``make signoff`` in that checkout with an empty build folder. It builds the same block as release
+1.3.1; its ``make ci`` has no read-gap check, and its specification the earlier throughput text.
+
 Release 1.3
 -----------
 
@@ -103,8 +150,8 @@ Known limits
 * The seam check covers two instances, which is every seam of the column, but no run has placed
   four, and no LVS ran on the stacked layout. OpenSTA leaves out the lower instance's own wire on
   each seam net (at most 6 fF).
-* The kit's density rules were not run, and neither were its extra DRC rules or the stricter
-  antenna deck on this release's GDS.
+* The kit's density rules were not run, and neither were its extra DRC rules on this release's
+  GDS.
 
 Building release 1.2
 ~~~~~~~~~~~~~~~~~~~~

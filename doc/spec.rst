@@ -498,19 +498,13 @@ pipeline, so configuration changes never reach symbols already issued.
 Throughput
 ----------
 
-The candidate generator issues reads back to back with no bubble between
-symbols, blocks, buffer swaps or commits, as long as it has symbols and credit.
-The exception is a switch from QPSK to rotated 256-QAM or 1024-NUC. With the
-output ready and the cell buffer full, after a run of six or more QPSK symbols
-and a switch of ``MODE_NEXT`` and ``COMMIT``, the first read of the new mode
-comes 9 or 3 cycles after the last QPSK read instead of 2. Each further
-configuration word in the switch adds one cycle, and so does each QPSK symbol
-that the run has fewer than six. The other modes keep the 2-cycle spacing after
-QPSK while the run has at least as many symbols as the switch has words, and
-lose one cycle for each word more. The QPSK cells took 2 cycles each, so the
-rate of 16 cycles per cell still holds.
-It issues a symbol only while the FIFO occupancy plus the symbols in flight is
-below 16, so the pipeline never stalls and the 16-entry FIFO never overflows.
+The candidate generator makes one table read every 2 cycles as long as it has a
+symbol ready and credit. It issues a symbol only while the FIFO occupancy plus
+the symbols in flight is below 16, so the pipeline never stalls and the 16-entry
+FIFO never overflows. Symbols, blocks, buffer swaps and commits take no read
+cycle of their own, so symbols with no word between them are read back to back.
+Configuration words do take read cycles: they pass the read side of the cell
+buffer in stream order with the symbols, one word per cycle (Read gap, below).
 
 .. list-table::
    :header-rows: 1
@@ -557,10 +551,8 @@ below 16, so the pipeline never stalls and the 16-entry FIFO never overflows.
      - 16
      - 8.75
 
-A rotated 256-QAM symbol makes its first read at least 12 cycles after the
-transform accepts it, against 6 for the other modes that use the transform's
-multipliers. From an idle pipeline, a rotated 256-QAM cell reaches
-``m_axis_tvalid`` 48 cycles after its acceptance. The drain stays 14 cycles.
+From an idle pipeline, a rotated 256-QAM cell reaches ``m_axis_tvalid`` 48
+cycles after its acceptance. The drain stays 14 cycles.
 After a switch away from rotated 256-QAM, the first symbol of the new mode is
 accepted two cycles after the last rotated symbol's read 0 at the earliest.
 
@@ -571,6 +563,79 @@ cycle at the end of each rotated block. The sustained workload bench run prints
 and fails above 16. The weighted run prints ``FIGURE rotated_cell_cycles X`` for a
 sustained stretch of rotated 256-QAM cells (``tests/cases/rotated_workload``) and
 fails above 16 as well.
+
+Read gap
+~~~~~~~~
+
+The read gap of a symbol S is the cycle of its first read less the cycle of the
+last read of the symbol P before it, so 2 is back to back. Two things set it:
+
+* The read side takes one word per cycle. A register word takes one cycle, and a
+  table word waits while the set that it writes still has a symbol to read or
+  its bank is being read. The transform accepts S in the cycle in which the read
+  side reaches it, unless its queue of four symbols is full, the line search
+  still holds a rotated 256-QAM symbol, or the multipliers are in the second
+  cycle of a symbol.
+* The transform makes S ready for its first read L cycles after accepting it:
+  1 cycle in most modes, 6 for 1024-NUC and 12 for rotated 256-QAM, whose window
+  and lines need the multipliers and the line search.
+
+The gap is therefore max(2, A + L - R), where A is the cycle in which S is
+accepted and R the cycle of P's last read. Let W be the cycles that the read
+side spends on the words between P and S, one for each register word. With the
+words in the cell buffer, S is accepted at most W + 1 cycles after P, and P's
+last read comes at least D cycles after P was accepted: 1 for QPSK, 3 for
+16-QAM and unrotated 256-QAM, 15 for 64-QAM and 4096-NUC, 20 for 1024-NUC and
+26 for rotated 256-QAM. The holds of the transform delay S only while the
+generator still has reads to make for P and the symbols ahead of it, and the gap
+then stays within the same bound. So the gap is at most max(2, W + 1 + L - D):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 21 21
+
+   * - Symbol P
+     - S in QPSK, 16-QAM, 64-QAM, unrotated 256-QAM or 4096-NUC
+     - S in 1024-NUC
+     - S in rotated 256-QAM
+   * - QPSK
+     - W + 1
+     - W + 6
+     - W + 12
+   * - 16-QAM, unrotated 256-QAM
+     - W - 1
+     - W + 4
+     - W + 10
+   * - 64-QAM, 4096-NUC
+     - W - 13
+     - W - 8
+     - W - 2
+   * - 1024-NUC
+     - W - 18
+     - W - 13
+     - W - 7
+   * - rotated 256-QAM
+     - W - 24
+     - W - 19
+     - W - 13
+
+Each figure is at least 2. The bound is reached when no symbol waited ahead of P
+in the transform's queue, as after an earlier gap; the more symbols wait there,
+the smaller the gap. With no word between them, S is in P's mode, L is at most
+D and the gap is 2. So a gap above 2 comes only where words lie between two
+symbols, and each cycle of words adds at most one cycle to it. The
+rate of 16 cycles per 64-candidate cell holds in a run of such cells, and words
+between them cost read cycles only beyond a limit: after a 64-QAM or 4096-NUC
+symbol, up to W = 15 before 64-QAM, 4096-NUC or a symbol of 2 or 4 cycles, up to
+10 before 1024-NUC and up to 4 before rotated 256-QAM cost none.
+
+``scripts/read_gaps.py`` (``make read-gaps``, part of ``make ci``) runs the RTL
+with the output ready and the cell buffer filled ahead, on eleven streams that
+repeat one group of symbols and switches 80 times and on eight random streams of
+every mode with blocks of one to six symbols and up to 30 register words between
+them. It checks every pair of symbols against the formula and the bound. In run
+read-gaps-1 (``runs/read_gaps.rst``) all 35,685 pairs met both, and the bound was
+reached for 39 of the 49 pairs of modes.
 
 Power
 -----

@@ -8,37 +8,32 @@ constellation point set (QPSK to 256-QAM, rotated or not, a 1024-point 2D NUC an
 six-bit max-log LLRs per cell on an AXI4-Stream output. Four instances stand in one column of
 the chip and chain their status by abutment.
 
-This is **release 1.3** of the block, from release commit 0296f60. It mends two faults at the
-ports on release 1.2's outline, pins, clock and targets. A reset of one instance now enters and
-leaves reset at clock edges, so its outputs to the time deinterleaver, the LDPC decoder and the
-next instance change only in step with `clk` and within the port budgets, and the lock bit sets
-in the same cycle as the reload flag clears. A build of the release commit's flow inputs from an
-empty build folder gives **SIGNOFF PASS** from the `signoff` command through `make signoff` (32
-passed, lock compared, record 16 of 16; flow 5,895 s, sign-off, seam and own checks 2,697 s),
-every own check and the seam check pass on that build, and `signoff run --release` on it
-passes too (32 passed, all twelve planted faults caught, record 16 of 16, 1,571 s). `runs/release_1_3.rst` says what each run gave. Nothing is open in
-`signoff/pending`. The release note is `doc/release.rst`.
+This is **release 1.3.1** of the block. It corrects the documents of release 1.3 (release
+commit 0296f60) and adds a check of them: the specification's Throughput section now gives the
+read gap after configuration words as a rule derived from the read side and the transform, with
+a bound for every pair of modes, and `scripts/read_gaps.py` checks it on the RTL in `make ci`.
+The RTL, constraints, flow, sign-off configuration and views are those of release 1.3, file for
+file, and so is every figure below. A build of release 1.3's flow inputs from an empty build
+folder gives **SIGNOFF PASS** from the `signoff` command through `make signoff` (32 passed, lock
+compared, record 16 of 16; flow 5,895 s, sign-off, seam and own checks 2,697 s), every own check
+and the seam check pass on that build, and `signoff run --release` on it passes too (32 passed,
+all twelve planted faults caught, record 16 of 16, 1,571 s). `runs/release_1_3.rst` says what
+each run gave. Nothing is open in `signoff/pending`. The release note is `doc/release.rst`.
 
-What changed against release 1.2 (commit b8fe311):
+What changed against release 1.3:
 
-- The reset synchronizer samples `rst_n` at both edges of a reset. The core registers take their
-  reset from its last stage, and `s_axis_tready`, `m_axis_tvalid`, the head register and the own
-  status bits a synchronous clear that holds through the edge after the core reset asserts.
-  These outputs clear at edge 3 after `rst_n` is sampled low, and `s_axis_tready` rises at edge 4
-  after it is sampled high (`doc/interface.rst`, Reset). Test mode is unchanged.
-- Own status bit 0 takes `lock | commit`, so one `COMMIT` sets lock and clears the reload flag
-  in the same cycle.
-- `scripts/check_port_clear.py` checks that the clear holds every port register in the last gate
-  ahead of it, and `scripts/check_reset_paths.tcl` times the core reset through the reset pins'
-  clear arcs into the port registers over two cycles, which no sign-off mode times. Each has a
-  planted fault that fails it.
-- The bench checks the new reset rule, flags any output change away from a rising edge, lets the
-  reload flag fall only with lock, and resets the block with the clock stopped.
-- The tree stage removes delay buffers that only lengthen the insertion of late branches, and
-  the ECO buffers a register clock pin at the end of a long leaf wire.
-- The specification gives the measured read gap after QPSK and the near-tie splits of the line
-  search, the notes the scan chain sizes, and the interface five rules that a reader had to
-  guess.
+- Specification, Throughput (Read gap): the gap is max(2, A + L - R), and with W cycles of
+  configuration words between two symbols at most max(2, W + 1 + L - D), in place of an
+  exception for switches after QPSK that did not hold for every stream. Configuration words cost
+  read cycles; the rate of 16 cycles per 64-candidate cell holds.
+- `scripts/read_gaps.py` (`make read-gaps`, part of `make ci`) runs eleven repeated groups and
+  eight random streams through the RTL and checks every pair of symbols against the rule: 35,685
+  pairs on the rule, the bound reached for 39 of the 49 pairs of modes (run read-gaps-1,
+  `runs/read_gaps.rst`). An RTL copy whose register words wait for the transform fails it.
+- The design review's row R3-1 refers to the Throughput section, and release 1.3's note no
+  longer counts the stricter antenna deck among the checks not run on its GDS.
+
+The changes of release 1.3 against release 1.2 are in `doc/release.rst`.
 
 Closed: every target of the specification at every mode and corner, both power goals, the views,
 the seam, the own checks with a planted fault each. Open, and listed under Known limits below:
@@ -103,7 +98,7 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutants and coverage through `signoff`, the search proofs, the generated cases, the four-state reset check, synthesis with the port-clear check, placement with the flow and floorplan checks, the scan shift check and `signoff run --early` on the placed database |
+| `make ci` | The test command: lock, design, bench, mutants and coverage through `signoff`, the search proofs, the generated cases, the four-state reset check, the read gaps, synthesis with the port-clear check, placement with the flow and floorplan checks, the scan shift check and `signoff run --early` on the placed database |
 | `make test` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make place` | Synthesis, floorplan, grid, global and detailed placement |
 | `make signoff` | The flow to GDS and the views, `signoff run signoff/sittang_demap.toml` with every check (`SIGNOFF_FLAGS=--record` to record), the rotated 256-QAM power against its goal (`signoff/sittang_demap_rotated.toml`), the seam check beside them, then the own checks: scan shift, four-state reset, port clear on the routed netlist, floorplan, clock, reset paths, pins and Liberty models |
@@ -113,6 +108,7 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
 | `make update-views` | Copies the LEF and the three Liberty models to `views/`, where they are committed as generated files |
 | `make worst-paths` | The five worst setup paths (slow) and hold paths (fast) of each mode |
 | `make unit-sizes` | Cells, flops and area by unit from hierarchical synthesis |
+| `make read-gaps` | The read gaps of the candidate generator against the specification's rule, on the RTL in Icarus (`READ_GAPS_JOBS` simulations side by side, 8 by default) |
 | `make proof`, `make cases` | The search proofs; the bench cases from the reference model |
 | `make picture` | `doc/layout.png` from the newest database |
 
@@ -126,7 +122,8 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
 - `doc/backend.rst`: spare cells and metal-only changes, clock tree, routing, ECO, views and
   the model check.
 - `doc/integration.rst`: what the chip needs to place and connect the block.
-- `doc/release.rst`: the release notes of releases 1.2, 1.1 and 1.0, and how to build each.
+- `doc/release.rst`: the release notes of releases 1.3.1, 1.3, 1.2, 1.1 and 1.0, and how to build
+  each.
 - `runs/`: the table of flow runs and a record of each run that decided something.
 
 ## Known limits
@@ -162,4 +159,7 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
 - The power figure counts no glitches, and the flow loads no typical corner, so the clock-pin
   slew limit of 150 ps at the typical corner is held in the flow by two bounds at the slow corner
   (0.24 ns in all, 0.05 ns added by a pin's own wire). The worst pin reads 116.1 ps.
+- `scripts/read_gaps.py` puts no table word between symbols. The rule counts a register word at
+  one cycle of the read side; a table word waits while the set that it writes has symbols to
+  read or its bank is being read, and the bound then counts those cycles too.
 - The kit's density rules were not run; the chip adds metal fill.
