@@ -38,8 +38,8 @@ Known limits
 ~~~~~~~~~~~~
 
 Those of release 1.3, below. The rule counts register words at one cycle each; a table word
-waits while the set that it writes has symbols to read or its bank is being read, and the
-script puts no table word between symbols.
+waits while the set that it writes has symbols to read, or while the table write before it waits
+for a bank that is being read, and the script puts no table word between symbols.
 
 Building release 1.3
 ~~~~~~~~~~~~~~~~~~~~

@@ -571,11 +571,12 @@ The read gap of a symbol S is the cycle of its first read less the cycle of the
 last read of the symbol P before it, so 2 is back to back. Two things set it:
 
 * The read side takes one word per cycle. A register word takes one cycle, and a
-  table word waits while the set that it writes still has a symbol to read or
-  its bank is being read. The transform accepts S in the cycle in which the read
-  side reaches it, unless its queue of four symbols is full, the line search
-  still holds a rotated 256-QAM symbol, or the multipliers are in the second
-  cycle of a symbol.
+  table word waits while the set that it writes still has a symbol to read, or
+  while the table write before it waits for a bank that is being read. The
+  transform accepts S in the cycle in which the read side reaches it, unless its
+  queue of four symbols is full (an entry frees two cycles after its symbol's
+  last read), the line search still holds a rotated 256-QAM symbol, or the
+  multipliers are in the second cycle of a symbol.
 * The transform makes S ready for its first read L cycles after accepting it:
   1 cycle in most modes, 6 for 1024-NUC and 12 for rotated 256-QAM, whose window
   and lines need the multipliers and the line search.

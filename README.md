@@ -161,5 +161,6 @@ KLayout, Python 3 (standard library), GNU make and `/usr/bin/time`, and the IHP 
   (0.24 ns in all, 0.05 ns added by a pin's own wire). The worst pin reads 116.1 ps.
 - `scripts/read_gaps.py` puts no table word between symbols. The rule counts a register word at
   one cycle of the read side; a table word waits while the set that it writes has symbols to
-  read or its bank is being read, and the bound then counts those cycles too.
+  read, or while the table write before it waits for a bank that is being read, and the bound
+  then counts those cycles too.
 - The kit's density rules were not run; the chip adds metal fill.
