@@ -32,7 +32,10 @@ Commit
 The release commit is the commit that adds this section. Its RTL, constraints, flow, sign-off
 configuration and views equal those of release commit 0296f60; only ``Makefile`` (the
 ``read-gaps`` target in ``make ci``), ``scripts/read_gaps.py`` and the documents differ. A build
-of it from an empty build folder is run for the record, which comes in the commit after it.
+from an empty build folder at the next commit, a42635a, which changes only the documents, gives
+**SIGNOFF PASS** with every figure of release 1.3, and the kit's extra DRC rules pass on its GDS
+(run release-1.3.1, ``runs/release_1_3_1.rst``). The ``--release`` run on that build was not
+read to its verdict, so none is recorded for it.
 
 Known limits
 ~~~~~~~~~~~~

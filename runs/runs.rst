@@ -289,3 +289,13 @@ figures use ideal clocks and estimated wires. Area is the placed standard-cell a
      - 0 (router), 0 (stricter antenna deck)
      - 776,387
      - ``release_1_3.rst``
+   * - release-1.3.1
+     - a42635a
+     - sign-off from a fresh clone, SIGNOFF PASS (32 passed, record 16 of 16, faults 8 of 8), every figure equal to release-1.3; ``--release`` verdict not read (build folder lost); seam passes
+     - +0.123
+     - 0
+     - +0.019
+     - 0
+     - 0 (router), 0 (stricter antenna deck), 0 (extra rules)
+     - 776,387
+     - ``release_1_3_1.rst``

@@ -18,7 +18,8 @@ folder gives **SIGNOFF PASS** from the `signoff` command through `make signoff` 
 compared, record 16 of 16; flow 5,895 s, sign-off, seam and own checks 2,697 s), every own check
 and the seam check pass on that build, and `signoff run --release` on it passes too (32 passed,
 all twelve planted faults caught, record 16 of 16, 1,571 s). `runs/release_1_3.rst` says what
-each run gave. Nothing is open in `signoff/pending`. The release note is `doc/release.rst`.
+each run gave. A build of release 1.3.1 gives SIGNOFF PASS with the same figures
+(`runs/release_1_3_1.rst`). Nothing is open in `signoff/pending`. The release note is `doc/release.rst`.
 
 What changed against release 1.3:
 
@@ -36,7 +37,7 @@ What changed against release 1.3:
 The changes of release 1.3 against release 1.2 are in `doc/release.rst`.
 
 Closed: every target of the specification at every mode and corner, both power goals, the views,
-the seam, the own checks with a planted fault each. Open, and listed under Known limits below:
+the seam, the own checks, each seen to fail on a bad input. Open, and listed under Known limits below:
 the cell count above the estimate, five mutants that the tool leaves undecided, a bound of the
 search proof that a larger sweep exceeds, and checks that only a chip-level run can make.
 
@@ -87,7 +88,8 @@ RTL of release 1.0.
 LANES is 4, the lowest setting, because the cell count already exceeds the estimate there. The
 DRC figure is for the kit's main deck. Its extra rules were left out of the sign-off run, as the
 configuration sets for a design of this size. They passed in a separate run on release 1.2's GDS (862 rules, 3 of 3, 1,471 s,
-`runs/release_1_2.rst`) and were not run on release 1.3's. The density rules were not run.
+`runs/release_1_2.rst`) and were not run on release 1.3's; on the build of release 1.3.1 they passed (862 rules,
+3 of 3, 2,865 s, `runs/release_1_3_1.rst`). The density rules were not run.
 
 ## Using it
 
